@@ -1,0 +1,42 @@
+// ==========================================================================
+// wpe_sram_256x64.sv : fakeram_256x64 wrapper with registered read data
+// ==========================================================================
+
+module wpe_sram_256x64 (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [63:0]  write_data,
+  output logic [63:0]  read_data
+);
+
+  logic         read_pending;
+  logic [63:0]  macro_data;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // Output register next to the macro, loaded only after a read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= enable & ~write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule

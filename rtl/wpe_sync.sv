@@ -1,0 +1,21 @@
+// ==========================================================================
+// wpe_sync.sv : two-stage synchronizer
+// ==========================================================================
+
+module wpe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  // No reset: the receiving logic is held in reset for longer than the chain
+  always_ff @(posedge clk) begin
+    stage <= d;
+    q     <= stage;
+  end
+
+endmodule
