@@ -60,9 +60,11 @@ belongs to this quadrant and reference. A core reset clears it.
   cycles) and marks the last fit invalid.
 * At the start of a strip, the vectors of the strip directly above are used as
   neighbours only if the strip continues the context from the strip directly
-  above: the job continues the context (or the strip is not the job's first)
-  and the strip is neither 0 nor 17. Otherwise the top block row has no
-  neighbours above it.
+  above: the strip is neither 0 nor 17, and either it is not the job's first
+  or the job continues the context and no weighted job has run since the
+  strip above. A weighted job loads its fetched vectors over the stored bottom
+  row. Otherwise the top block row has no neighbours above it.
+* A weighted job leaves the context, the region store and the fit unchanged.
 * A fit uses every region measured since the store was last cleared.
 * A weighted job needs a valid fit of its own quadrant and reference.
   Otherwise it is rejected: no request or record is made and the status shows
@@ -281,9 +283,10 @@ the same number of cycles on each. For one component with log2 denominator
 * ``rnd(p, q)`` for ``q > 0`` is ``sign(p) * floor((2|p| + q) / (2q))``, round
   half away from zero.
 * ``w = rnd(num << d, den)`` and ``o = rnd((Sy << d) - w*Sx, N << d)``.
-* Clamp: ``w`` to ``(1 << d) - 128`` .. ``(1 << d) + 127`` and ``o`` to -128 ..
-  127, since the codec codes the weight as a difference from unity. Unity
-  (``1 << d``) is always in range.
+* The weight is clamped to ``(1 << d) - 128`` .. ``(1 << d) + 127`` before the
+  offset is formed from it, and the offset is then clamped to -128 .. 127. The
+  codec codes the weight as a difference from unity, so unity (``1 << d``) is
+  always in range.
 
 Degenerate cases: with ``M = 0``, ``w = 1 << d`` and ``o = 0`` (flag EMPTY).
 With ``den = 0``, ``w = 1 << d`` and ``o = rnd(Sy - Sx, N)`` (flag FLAT).
@@ -294,10 +297,12 @@ second pass forms each measured region's scaled residual
 ``E = (Syy << 2d) + w1^2 * Sxx + ((o1^2 * n) << 2d) - ((w1 * Sxy) << (d+1))
 - ((o1 * Sy) << (2d+1)) + ((w1 * o1 * Sx) << (d+1))``
 
-from its own sums, which is ``2^(2d)`` times its squared residual. The region is
+from its own sums and the clamped first result, which is ``2^(2d)`` times its
+squared residual. The region is
 rejected if ``E > (LIMIT * n) << 2d``, with ``LIMIT`` the mean squared residual
 limit (FIT register, default 64). The kept regions are summed and solved again.
-If every region is rejected, the first result is kept (flag REJECTED). Each
+If every region is rejected, the first result is kept (flag REJECTED), and
+both counts in the record give the measured regions. Each
 parameter record gives the weight, offset, the number of regions in the final
 fit and the number rejected.
 
@@ -314,7 +319,8 @@ are in ``doc/interface.rst``, section 4.
 
 A 960x64 strip against one reference must complete in at most 75,000 core
 cycles, counting its unweighted pass, its weighted pass and one whole fit.
-The testbench measures each pass on the second strip of a back-to-back job,
+The figure is taken on quadrant 0 against reference 0. The testbench
+measures each pass on the second strip of a back-to-back job,
 from the last vector record of the first strip to the last vector record of
 the second, and the fit from the last vector record of the unweighted job to
 its third parameter record. It prints ``FIGURE strip_cycles N`` with ``N`` the
@@ -349,9 +355,10 @@ Current Cb             ``min(1023, baseCb(X-1, Y+2) + (h(X,Y,4) >> 3))``
 Current Cr             ``min(1023, baseCr(X-1, Y+2) + (h(X,Y,4) >> 3))``
 =====================  =========================================================
 
-The current picture is therefore reference 0 moved by (3, -2) with a fade of
-7/8, so the search converges after a few candidates, and the fit finds a luma
-weight near 7/8 of unity. Two more pictures serve the fit's special cases. In
+The current picture is reference 0 moved by (3, -2) with a fade of 7/8. The
+fade makes plain SAD prefer other vectors for many blocks, so the first search
+takes about 12 candidates a block, and the fit's luma weight lies above 7/8
+of unity (61/64 at ``d = 6`` over strips 0 and 1). Two more pictures serve the fit's special cases. In
 the scene cut, the current Y is ``2*(tri(7X+2Y) + tri(3X+11Y)) + h(X,Y,5)``
 and the rest is the workload's. In the flat picture every reference sample is
 512 and the current picture is the workload's.
