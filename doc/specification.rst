@@ -141,7 +141,8 @@ becomes the centre ``C`` of the unit rood (URP), whose candidates are
 order. Candidates outside the range, and points evaluated in the previous step
 or equal to its centre, are skipped. After a step, the search ends if the
 centre is still the best point, or if ``URP_LIMIT`` steps have run (SEARCH
-register, default 8). Otherwise the best point becomes the next centre.
+register, default 8, and 0 runs no step). Otherwise the best point becomes the
+next centre.
 
 Early termination: after each candidate's cost is known, in candidate order,
 the search ends at once if the best cost is below ``THRESHOLD`` (SEARCH
@@ -473,7 +474,9 @@ chroma word ``8 + k``.
 Window writes take priority and are announced one cycle ahead. When
 ``lwin_wreq`` is high in cycle ``t``, the fill writes all eight luma banks in
 cycle ``t + 1`` and the search datapath presents no luma read in that cycle.
-``cwin_wreq`` does the same for one chroma bank and the moments' chroma reads.
+``lwin_wreq`` is never high in two consecutive cycles, which keeps the
+dependent-step bound. ``cwin_wreq`` does the same for one chroma bank and the
+moments' chroma reads.
 A chroma read presented in cycle ``t`` returns Cb and Cr data, two groups of
 each, with ``crd_data_valid`` in cycle ``t + 2``.
 
