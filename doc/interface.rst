@@ -10,9 +10,12 @@ Ogee-WPE interface
 1. Ports
 ========
 
-Port names carry the prefix of their interface. Data inputs of ``rc_``,
-``res_`` and ``ahb_`` are registered at the block boundary with no logic before
-the register, and every output comes straight from a register. The handshake
+Port names carry the prefix of their interface. Data inputs of ``rc_`` and
+``res_`` are registered at the block boundary with no logic before the
+register, and every output comes straight from a register. The AHB slave
+decodes ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hwdata`` ahead of its registers,
+because a zero-wait read must load ``ahb_hrdata`` at the end of the address
+phase. These paths use at most 940 ps of the 1,250 ps left inside the block. The handshake
 inputs ``rc_req_ready``, ``res_ready``, ``ahb_hsel``, ``ahb_htrans``,
 ``ahb_hwrite`` and ``ahb_hready`` also drive the enables of the output stages
 and the AHB address phase, so that a transfer can complete in every cycle. The
@@ -172,7 +175,9 @@ Bits       Field         Meaning
 ===============
 
 The slave takes 32-bit aligned accesses with zero wait states. Another size
-or an unaligned address gets an ERROR response. An unmapped address reads 0
+or an unaligned address gets an ERROR response. A write to CTRL while BUSY
+takes one wait state, because START is only known from the write data. It
+then completes with OKAY if START is 0, or with ERROR if START is 1. An unmapped address reads 0
 and ignores writes. The table lists the registers.
 
 ======  ============  ====  ==========  ==========================================
@@ -209,6 +214,11 @@ Case                                        Outcome
 Write to JOB, SEARCH or FIT while BUSY      ERROR response, register unchanged
 START while BUSY                            ERROR response, no second job
 Write 1 to a STATUS bit as it is set        the bit stays set
+START while CORE_RESET reads 1             no job, ABORTED set (software waits for
+                                            CORE_RESET to read 0, about two AHB
+                                            cycles after the core reset ends)
+Core reset after the job record went out    ABORTED may be set although the record
+but before DONE crossed                     was sent
 Core reset during a job                     job ends, ABORTED set, BUSY cleared,
                                             no job record, CORE_RESET read 1
                                             until the core leaves reset
