@@ -214,11 +214,11 @@ Case                                        Outcome
 Write to JOB, SEARCH or FIT while BUSY      ERROR response, register unchanged
 START while BUSY                            ERROR response, no second job
 Write 1 to a STATUS bit as it is set        the bit stays set
-START while CORE_RESET reads 1             no job, ABORTED set (software waits for
+START while CORE_RESET reads 1              no job, ABORTED set (software waits for
                                             CORE_RESET to read 0, about two AHB
                                             cycles after the core reset ends)
-Core reset after the job record went out    ABORTED may be set although the record
-but before DONE crossed                     was sent
+Core reset between job record and DONE      ABORTED may be set although the record
+                                            was sent
 Core reset during a job                     job ends, ABORTED set, BUSY cleared,
                                             no job record, CORE_RESET read 1
                                             until the core leaves reset
