@@ -58,20 +58,23 @@ module ogee_wpe
   // Resets
   // ------------------------------------------------------------------------
   logic rst_core;
+  logic rst_core_port;
   logic rst_ahb;
 
   wpe_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_pin_n (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst_core)
+    .rst       (rst_core),
+    .rst_port  (rst_core_port)
   );
 
   wpe_reset_sync u_ahb_reset (
     .clk       (clk_ahb),
     .rst_pin_n (rst_ahb_n),
     .test_mode (test_mode),
-    .rst       (rst_ahb)
+    .rst       (rst_ahb),
+    .rst_port  ()
   );
 
   // Chains are stitched after placement; the outputs are driven there.
@@ -225,6 +228,7 @@ module ogee_wpe
   wpe_fill u_fill (
     .clk                      (clk_core),
     .rst                      (rst_core),
+    .rst_port                 (rst_core_port),
     .scan_en                  (scan_en),
     .rc_req_valid             (rc_req_valid),
     .rc_req_ready             (rc_req_ready),
@@ -406,6 +410,7 @@ module ogee_wpe
   wpe_out u_out (
     .clk          (clk_core),
     .rst          (rst_core),
+    .rst_port     (rst_core_port),
     .scan_en      (scan_en),
     .vec_valid    (vec_record_valid),
     .vec_record   (vec_record),

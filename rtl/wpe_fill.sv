@@ -7,6 +7,7 @@ module wpe_fill
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_port,
   input  logic         scan_en,
 
   // reference cache request
@@ -496,6 +497,9 @@ module wpe_fill
         skid <= push_request;
       end
     end
+    if (rst_port) begin
+      rc_req_valid <= 1'b0;
+    end
   end
 
   assign rc_req_tag      = request.tag;
@@ -526,11 +530,17 @@ module wpe_fill
   end
 
   always_ff @(posedge clk) begin
+    if (rst_port) begin
+      rc_rsp_ready <= 1'b0;
+    end else begin
+      rc_rsp_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      rc_rsp_ready  <= 1'b0;
       response_open <= 1'b0;
     end else begin
-      rc_rsp_ready  <= 1'b1;
       response_open <= rc_rsp_ready;
     end
   end

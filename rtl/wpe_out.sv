@@ -5,6 +5,7 @@
 module wpe_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
   input  logic        scan_en,
 
   // record sources
@@ -31,7 +32,7 @@ module wpe_out (
   logic spare_valid;
   logic clock_enable;
 
-  assign clock_enable = rst | vec_valid | param_valid | job_valid | res_valid | spare_valid;
+  assign clock_enable = rst | rst_port | vec_valid | param_valid | job_valid | res_valid | spare_valid;
 
   wpe_clock_gate u_clock_gate (
     .clk       (clk),
@@ -75,6 +76,9 @@ module wpe_out (
       spare_valid <= 1'b0;
     end else if (input_take) begin
       spare_valid <= 1'b1;
+    end
+    if (rst_port) begin
+      res_valid <= 1'b0;
     end
   end
 

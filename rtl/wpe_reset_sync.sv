@@ -6,7 +6,8 @@ module wpe_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_port
 );
 
   logic stage;
@@ -21,5 +22,10 @@ module wpe_reset_sync (
 
   // Scan test drives the reset straight from the pin
   assign rst = test_mode ? ~rst_pin_n : synced;
+
+  // The port handshake registers take the first stage, so that they are low
+  // from the edge on which the rest of the domain enters reset, and the
+  // return port is ready again in the first cycle after the domain leaves it.
+  assign rst_port = test_mode ? ~rst_pin_n : stage;
 
 endmodule
