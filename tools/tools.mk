@@ -1,0 +1,54 @@
+# ==========================================================================
+# tools.mk : tool commands of the build
+# ==========================================================================
+
+SYNTH_TOOL    := gatesyn
+LAYOUT_TOOL   := laypnr
+PICTURE_TOOL  := openroad
+EQUIV_TOOL    := eqcheck
+
+# No run may take longer than 15 minutes
+TOOL_TIMEOUT  := timeout 900
+
+SYNTH_SCRIPT  := tools/synth.tcl
+
+# run_synthesis VIEWS,SDC,OUT,TOP,SOURCES,LOG
+run_synthesis = $(TOOL_TIMEOUT) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 \
+                || (tail -20 $(6); exit 1)
+
+# run_layout SCRIPT,LOG
+run_layout    = $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
+                || (tail -20 $(2); exit 1)
+
+# run_picture SCRIPT,LOG
+run_picture   = QT_QPA_PLATFORM=offscreen $(TOOL_TIMEOUT) $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+                || (tail -20 $(2); exit 1)
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+# eqcheck refuses paths through links and inputs in its own folder, so each
+# job runs in the real folder with its inputs one level below.
+EQUIV_LIBRARIES = $(shell ls $(abspath $(BUILD))/tech/lib/SS/* $(abspath $(BUILD))/tech/lib/macros/* | sed "s/.*/'&'/" | paste -sd, )
+
+EQUIV_SYNTH_JOB  := tools/equiv/synth.yaml.in
+EQUIV_PLACED_JOB := tools/equiv/placed.yaml.in
+EQUIV_DROP_PORT  := tools/equiv/without_port.py
+
+# run_equiv TEMPLATE,FOLDER,REFERENCE,NETLIST,STAGES
+define run_equiv
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(3) $(2)/in/reference.v && cp $(3).boxes $(2)/in/reference.v.boxes
+	cp $(4) $(2)/in/netlist.v && cp -r $(5) $(2)/in/stages
+	sed -e "s|@REFERENCE@|in/reference.v|; s|@BOXES@|in/reference.v.boxes|g; s|@NETLIST@|in/netlist.v|" \
+	    -e "s|@LIBRARIES@|$(EQUIV_LIBRARIES)|; s|@STAGES@|in/stages|; s|@REPORT@|report.json|; s|@LOG@|equiv.log|" \
+	    $(1) > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(TOOL_TIMEOUT) $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1 \
+	  || (tail -5 run.txt; exit 1)
+	grep -h "Verdict" $(2)/run.txt
+endef
+
+# reference_without_scan OUT,SOURCES
+run_reference_without_scan = $(TOOL_TIMEOUT) $(SYNTH_TOOL) ref --top $(DESIGN_NAME) \
+	$(addprefix --lib ,$(wildcard $(BUILD)/tech/lib/SS/* $(BUILD)/tech/lib/macros/*)) \
+	--remove-port scan_out -o $(1) $(2)
