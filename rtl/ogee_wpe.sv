@@ -5,7 +5,7 @@
 module ogee_wpe
   import wpe_pkg::*;
 #(
-  parameter int MOMENT_LANES = 16
+  parameter int MOMENT_LANES = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,0 +1,149 @@
+# ==========================================================================
+# common.tcl : views, design and timing set-up for layout steps
+# ==========================================================================
+
+source $::env(TECH_VIEWS)
+set_thread_count $::env(THREADS)
+
+set design      $::env(DESIGN_NAME)
+set stage_start [clock seconds]
+set flow_dir    [file dirname [file normalize [info script]]]
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+# Standard cells are read before the macros, since the first Liberty file
+# sets the units (ps, fF).  With several corners each reads its own files,
+# and the macros' typical view stands in for all of them.
+proc read_views {corners} {
+  global tech
+  foreach lef [concat $tech(lef) $tech(cell_lef) $tech(macro_lef)] {
+    read_lef $lef
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat $tech(lib,$corner) $tech(macro_lib)] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [concat $tech(lib,[lindex $corners 0]) $tech(macro_lib)] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc load_netlist {netlist corners} {
+  global design
+  read_views $corners
+  read_verilog $netlist
+  link_design $design
+}
+
+proc load_stage {odb corners} {
+  read_views $corners
+  read_db $odb
+}
+
+# --------------------------------------------------------------------------
+# Timing
+# --------------------------------------------------------------------------
+# The kit's wire values stop at M7; M8 and M9 carry only supplies and get
+# the extraction rules' values, so that the drop analysis can run.
+proc setup_timing {sdc} {
+  global tech
+  read_sdc $sdc
+  source $tech(set_rc)
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+  set_dont_use $tech(dont_use)
+  unset_dont_use $tech(hold_cells)
+  set_hold_only $tech(hold_cells)
+}
+
+# Routing layers need the tracks, so this follows the floorplan
+proc setup_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# --------------------------------------------------------------------------
+# Queries
+# --------------------------------------------------------------------------
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Instances of one master whose names match a pattern, in name order
+proc instances_of {master {pattern *}} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# --------------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------------
+proc save_stage {folder} {
+  global design
+  file mkdir $folder
+  write_db $folder/$design.odb
+  write_def $folder/$design.def
+  write_verilog $folder/$design.v
+}
+
+# Cells (taps and fill aside), their area, tap area, macro area, core area
+proc design_areas {} {
+  set cells 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  return [list $cells $cell_area $tap_area $macro_area $core_area]
+}
+
+proc report_stage {folder} {
+  file mkdir $folder
+  set handle [open $folder/summary.txt w]
+  lassign [design_areas] cells cell_area tap_area macro_area core_area
+  puts $handle [format "standard cells %d, %.1f um2" $cells $cell_area]
+  puts $handle [format "utilization %.1f %% (cells, taps and macros over %.1f um2 of core)" \
+    [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] $core_area]
+  puts $handle [format "setup worst slack %.1f ps" [worst_slack -max]]
+  puts $handle [format "setup total negative slack %.1f ps" [total_negative_slack -max]]
+  puts $handle [format "hold worst slack %.1f ps" [worst_slack -min]]
+  puts $handle [format "runtime %d s" [expr {[clock seconds] - $::stage_start}]]
+  close $handle
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $folder/setup_paths.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $folder/hold_paths.txt
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -max -digits 1
+}

@@ -1,0 +1,43 @@
+# ==========================================================================
+# config.mk : layout settings of ogee_wpe by stage
+# ==========================================================================
+
+export DESIGN_NAME           := ogee_wpe
+export PLATFORM              := asap7
+export THREADS               := 4
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+export CORE_UTILIZATION      := 52
+export CORE_ASPECT           := 1.25
+export CORE_MARGIN           := 2.16
+export MACRO_ROW_HALO        := 1.08
+export PIN_CHANNEL           := 14
+export BAND_HEIGHT           := 168
+export TAP_DISTANCE          := 25
+
+# --------------------------------------------------------------------------
+# Pins and routing layers
+# --------------------------------------------------------------------------
+export PIN_LAYER_HORIZONTAL  := M4
+export PIN_LAYER_VERTICAL    := M5
+export MIN_ROUTING_LAYER     := M2
+export MAX_ROUTING_LAYER     := M7
+export MIN_CLK_ROUTING_LAYER := M4
+export RESERVED_LAYER        := M7
+export RESERVED_EVERY        := 3
+export SUPPLY_PIN_LAYER      := M9
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+export SCAN_CHAINS_CORE      := 7
+export SCAN_CHAINS_AHB       := 1
+
+# --------------------------------------------------------------------------
+# Placement and repair
+# --------------------------------------------------------------------------
+export PLACE_DENSITY         := 0.60
+export SETUP_MARGIN          := 0
+export HOLD_MARGIN           := 5
