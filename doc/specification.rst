@@ -172,7 +172,7 @@ register. Two rules are fixed.
 2. A dependent refinement step issues its first window read at most 10 cycles
    after the previous step's last read.
 
-The testbench asserts both.
+Assertions in the RTL check both in every testbench run.
 
 4. Memories and fill
 ====================

@@ -1,0 +1,157 @@
+..
+   ==========================================================================
+   design_review.rst : review findings on the plan and their cover
+   ==========================================================================
+
+############################
+Ogee-WPE design review table
+############################
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by reading
+and arithmetic only. A second set of cases (DR-13 to DR-17) came from a later
+reading of the plan and the requirements. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+testbench run or flow run that covers it. Run names are those of the
+testbench's plusargs (``case=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A start toggle replays after a core reset alone, an AHB reset while idle
+       starts a job with default settings, and a settings write just after
+       START tears the captured value.
+     - high
+     - Four-phase start and done handshakes. The AHB side sees the core's reset
+       state. A reset can end a handshake but never start a job. A job ended by
+       a core reset reads ABORTED. A job-register write while busy gets ERROR
+       and changes nothing.
+     - ``case=dr1_resets``
+   * - DR-2
+     - A core reset with beats outstanding lets the stale beats fill the next
+       job's window, every later beat one place off, and the return buffer
+       overruns.
+     - high
+     - Job tag on every request and beat, tag 0 flush after every core reset
+       (DR-14), and no transfer accepted in reset.
+     - ``case=dr2_stale``
+   * - DR-3
+     - With every handshake input going only into a bare register, requests
+       issue every other cycle (strip about 82,000 cycles) and AHB IDLE cannot
+       get a zero-wait OKAY.
+     - high
+     - ``rc_req_ready`` and ``res_ready`` enable two-entry output stages, and the
+       AHB control inputs feed the address phase and the next ``ahb_hreadyout``.
+     - ``case=dr3_rate``, placed timing of the port paths
+   * - DR-4
+     - A sequential multiplier per component makes the fit 10,000 to 25,000
+       cycles.
+     - high
+     - One pipelined multiplier per component, four products a region slot, fit
+       about 2,900 cycles.
+     - cycle model, ``case=workload`` (``FIGURE strip_cycles``)
+   * - DR-5
+     - Single-port window banks written one beat at a time cost a read cycle a
+       beat.
+     - medium
+     - The fill gathers four rows and writes all eight banks in one cycle, 2,048
+       write cycles a pass.
+     - assertion in ``wpe_window`` (no bank written and read in one cycle),
+       every run
+   * - DR-6
+     - In block-column order the paper's above-right neighbour is not yet
+       searched in block rows 1 to 3, so candidates differ from the paper
+       without being stated.
+     - medium
+     - The region of support of each block row is stated in the specification
+       (section 3.2) and followed by the model.
+     - every vector record compared with the model in every run
+   * - DR-7
+     - Strip 17 reads strip 16's bottom row as the row above, right-half column
+       0 reads a left neighbour that is gone, and after reset never-written
+       vector words are read.
+     - medium
+     - Neighbours above are used only when the strip continues the context from
+       the strip directly above (section 2), with valid bits on the stored row.
+       Absent neighbours count as at the picture edge.
+     - ``case=dr7_context``
+   * - DR-8
+     - Jobs over runs of strips against interleaved references mix regions of
+       two references in one table.
+     - medium
+     - Context register in job control. A job that does not continue the
+       context clears the store. Each parameter record gives its region count.
+     - ``case=dr7_context``
+   * - DR-9
+     - Every region rejected gives 0/0, a restoring divider returns all ones
+       and the table whitens the window, and a flat reference gives a zero
+       divisor.
+     - medium
+     - Fixed results for no region, zero divisor and all rejected, each
+       flagged in the parameter record (section 6).
+     - ``case=dr9_fit``
+   * - DR-10
+     - The current-block buffers below the luma walls do not fit once the core
+       height drops with fewer moment lanes, and an outline fixed before the
+       count gives the wrong utilization.
+     - medium
+     - ``MOMENT_LANES`` is set before the outline is derived, and the buffers sit
+       side by side at the south end of the spine inside the wall band.
+     - floorplan check script in CI, placement run
+   * - DR-11
+     - A chroma beat spans two block columns but a current buffer holds one.
+     - medium
+     - Refetch: 11,520 current beats in the unweighted pass, in the budget.
+     - cycle model, ``case=workload``
+   * - DR-12
+     - Stages planned at 1,000 ps miss by 30 to 60 ps once clock-to-output,
+       setup, uncertainty and derates are taken.
+     - medium
+     - Every stage planned at 900 ps of logic and wire at placement.
+     - placed timing at SS with scan, clock gates, OCV and uncertainty
+   * - DR-13
+     - The plan refits after each strip, so most strips are refined with a
+       provisional table that is not the slice's, and their second vectors
+       and costs refer to a reference the codec will not use.
+     - high
+     - Two passes over the quadrant: the unweighted pass over every strip, one
+       fit, then the weighted pass, whose first vectors are fetched back
+       through the cache port (section 1).
+     - ``case=workload``, model comparison
+   * - DR-14
+     - After both domains are reset the job counter restarts, so the next job
+       reuses the old tag and accepts eight stale beats.
+     - high
+     - Tag 0 is kept for a flush after every core reset, and jobs take tags 1
+       to 3.
+     - ``case=dr2_stale``
+   * - DR-15
+     - The asynchronous reset mask drops handshake outputs inside the setup
+       window of the shared cache and of mode decision.
+     - high
+     - Reset assertion is synchronized too, so every output changes on a
+       clock edge, and the mask is gone.
+     - ``case=dr1_resets``, ``case=dr2_stale`` (no transfer in reset)
+   * - DR-16
+     - Unity weight at denominator 7 is 128, outside the 8-bit weight range,
+       and units could read it as -128.
+     - medium
+     - Weights are 9-bit signed and clamped to within -128 to +127 of unity,
+       as the codec codes the difference from unity.
+     - model unit tests, ``case=dr9_fit``
+   * - DR-17
+     - Two sentences disagree on whether a continuing job's first strip has
+       neighbours above.
+     - low
+     - Neighbours above are used whenever the strip continues the context from
+       the strip directly above (section 2).
+     - ``case=dr7_context``
