@@ -52,3 +52,11 @@ endef
 run_reference_without_scan = $(TOOL_TIMEOUT) $(SYNTH_TOOL) ref --top $(DESIGN_NAME) \
 	$(addprefix --lib ,$(wildcard $(BUILD)/tech/lib/SS/* $(BUILD)/tech/lib/macros/*)) \
 	--remove-port scan_out -o $(1) $(2)
+
+# --------------------------------------------------------------------------
+# Presence of the tools
+# --------------------------------------------------------------------------
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(PICTURE_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
