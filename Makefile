@@ -26,6 +26,8 @@ export TECH_VIEWS := $(abspath $(TECH))
 .PHONY: all setup synth counts outline floorplan place cts ir image check equiv clean
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+
 all: place
 
 # --------------------------------------------------------------------------
@@ -88,7 +90,7 @@ $(PLACED): $(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 # --------------------------------------------------------------------------
 cts: $(CLOCKED)
 
-$(CLOCKED): $(PLACED) flow/cts.tcl $(FLOW_COMMON)
+$(CLOCKED): $(PLACED) flow/cts.tcl flow/clocked.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
 	PLACED_DB=$(PLACED) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/cts \
 	  $(call run_layout,flow/cts.tcl,$(LOGS)/cts.log)
@@ -133,3 +135,29 @@ $(BUILD)/equiv/place/report.json: $(PLACED) $(EQUIV_PLACED_JOB) $(EQUIV_DROP_POR
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equiv $(LOGS)
+
+# --------------------------------------------------------------------------
+# Tests: the model, the project's own checks, sign-off's function checks,
+# the flow through placement, equivalence and the early sign-off run
+# --------------------------------------------------------------------------
+SIGNOFF      := signoff run signoff/$(DESIGN_NAME).toml
+SIGNOFF_OUT  := $(BUILD)/signoff
+
+.PHONY: test model-test script-test function early
+
+test: model-test script-test function place check equiv early
+
+model-test:
+	python3 -m unittest discover -s model
+	python3 model/expected.py --check
+
+# Each own check must fail on its bad input
+script-test:
+	! python3 scripts/check_no_slvt.py tests/cases/slvt_netlist_bad.v
+	! python3 scripts/check_no_slvt.py tests/cases/missing_netlist.v
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(PLACED)
+	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early

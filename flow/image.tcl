@@ -11,7 +11,11 @@ read_def $::env(IMAGE_DEF)
 # Display controls need the window, so the views are drawn from inside it
 proc save_views {} {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  set resolution [expr {$height / 1200}]
+  set pixels 1200
+  if {[info exists ::env(IMAGE_PIXELS)]} {
+    set pixels $::env(IMAGE_PIXELS)
+  }
+  set resolution [expr {$height / $pixels}]
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
