@@ -397,7 +397,89 @@ on ``clk_ahb``, balanced in length within each clock. Clock gates are ASAP7 ICG 
 lanes, search datapath, moments, fit and output, with the test enable on
 ``scan_en``.
 
-10. Units
+10. Floorplan
+=============
+
+The outline is a rectangle of 1.25:1, sized for 52% utilization once
+``MOMENT_LANES`` was set (run 001). The table gives the derivation from the
+netlist of run 001b.
+
+===============================  ==============
+Item                             Value
+===============================  ==============
+Standard cells at scan size      10,257.0 um2
+Taps, estimated                  187.6 um2
+Macros (22)                      22,950.5 um2
+Total                            33,395.1 um2
+Core at 52.0%                    64,221 um2
+Core, on the row and site grid   282.96 x 226.80 um, 840 rows
+Utilization of that core         52.04%
+Die, with a 2.16 um margin       287.28 x 231.12 um
+===============================  ==============
+
+The floorplan follows the data flow from the north edge to the south edge.
+
+* The eight luma banks stand in two walls of four, 168 um tall, flush with the
+  north edge. The west wall is mirrored (MY) so that its pins face east, and
+  the east wall (R0) faces west. The channel between them is the search spine,
+  113 um wide: the fill and weighting lanes at its north end under the
+  ``rc_`` pins, then the aligner and SAD tree, then the search control.
+* The two current-block buffers sit side by side at the south end of the spine,
+  inside the 168 um band, with their pins toward the SAD tree. The spine must
+  be at least two buffer widths and three 14 um pin channels wide (108.5 um),
+  because the lowest luma banks' pins face the buffers.
+* The four chroma banks form facing walls east of the spine, with the moment
+  lanes in the channel between them.
+* The six region SRAMs stand along the south-east edge, with the fit beside
+  them and the output unit at the south centre under the ``res_`` pins.
+* The AHB slave, the crossings and job control sit on the west side, under
+  the ``ahb_`` pins. The scan and test pins are on the east edge.
+
+Every macro is R0 or MY and lies on the manufacturing grid. Channels that carry
+pins are at least 14 um wide. The pin order is in ``flow/pin_order.cfg``.
+
+Signals route on M1 to M7. Every third M7 track is blocked for the chip's
+video buses across the whole block (1,497 tracks). M8 and M9 carry only
+power. The grid runs from the M1 rails through M5 straps every 1.35 um and M6
+straps every 5.4 um to an M8 and M9 mesh every 10.8 um, with the block's
+supply pins on M9. The M5 straps run across the macros onto their M4 supply
+pins. At the usual 5.4 um M5 pitch the drop reached 9.2%, against the 3%
+limit.
+
+11. Timing budget
+=================
+
+The core period is 1,176 ps at SS, 0.63 V and 100 C. The table derives the
+time left for logic and wire in one register-to-register stage.
+
+======================================  =========
+Item                                    ps
+======================================  =========
+Period                                  1,176
+Setup uncertainty                       -35
+Clock-to-output of a scan flop          about -84
+Setup of a scan flop                    about -22
+Clock arrival spread with 5% OCV        about -15
+Left before the data derate             1,020
+After the 5% late data derate           about 970
+Into a fakeram pin (10% derate)         about 940
+======================================  =========
+
+Every stage is planned at no more than 900 ps of logic and wire at placement,
+to leave room for routing. The bank read, the wire to the aligner and the
+aligner each have their own stage.
+
+Port budgets follow from the interface delays. A cache port path has
+1,176 - 530 - 35 = about 610 ps inside the block, a result stream path about
+670 ps, and an AHB path 2,500 - 1,250 - 35 = about 1,215 ps. The handshake
+inputs that drive enables and the AHB address decode are the only port paths
+with logic, and they are held to these figures. In ``shift`` both clocks run at
+100 MHz and the scan ports take 30% of that period.
+
+Hold is met at SS and FF with 10 ps of uncertainty. The fakeram views are
+typical only and carry a 10% derate at every corner.
+
+12. Units
 =========
 
 Every unit is one module in one file. ``wpe_search_core`` groups the search
@@ -431,7 +513,7 @@ Unit                   Function
 ``wpe_reset_sync``     reset synchronizer with test bypass
 =====================  ===========================================================
 
-10.1 Strip commands
+12.1 Strip commands
 -------------------
 
 Job control starts each strip with a one-cycle ``strip_start`` and holds
@@ -441,7 +523,7 @@ the search datapath and, in the unweighted pass, the moments each pulse
 fill raises ``ready`` once the flush beat has returned, and no strip starts
 before that.
 
-10.2 Window and buffer flow control
+12.2 Window and buffer flow control
 -----------------------------------
 
 Producers and consumers of the window and buffers exchange counts that start
@@ -468,7 +550,7 @@ Luma group ``g`` holds strip columns ``16(g-2)`` to ``16(g-2)+15`` in ring slot
 ``{block row, word}``, with luma word ``2q + half`` for row quad ``q`` and
 chroma word ``8 + k``.
 
-10.3 Bank arbitration
+12.3 Bank arbitration
 ---------------------
 
 Window writes take priority and are announced one cycle ahead. When
@@ -480,7 +562,7 @@ moments' chroma reads.
 A chroma read presented in cycle ``t`` returns Cb and Cr data, two groups of
 each, with ``crd_data_valid`` in cycle ``t + 2``.
 
-10.4 Moment items
+12.4 Moment items
 -----------------
 
 After each first search the search datapath sends the block's 8 luma patch
