@@ -7,8 +7,9 @@ LAYOUT_TOOL   := laypnr
 PICTURE_TOOL  := openroad
 EQUIV_TOOL    := eqcheck
 
-# No run may take longer than 15 minutes
+# No run may take longer than 15 minutes, but for detailed routing (90)
 TOOL_TIMEOUT  := timeout 900
+ROUTE_TIMEOUT := timeout 5400
 
 SYNTH_SCRIPT  := tools/synth.tcl
 
@@ -19,6 +20,19 @@ run_synthesis = $(TOOL_TIMEOUT) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4
 # run_layout SCRIPT,LOG
 run_layout    = $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
                 || (tail -20 $(2); exit 1)
+
+# run_route SCRIPT,LOG
+run_route     = $(ROUTE_TIMEOUT) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
+                || (tail -20 $(2); exit 1)
+
+# run_stream SCRIPT,DEF,GDS,LOG: the routed DEF merged with the cell layouts
+GDS_TOOL      := klayout
+LAYER_MAP     := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+run_stream    = $(TOOL_TIMEOUT) $(GDS_TOOL) -zz -rd def_file=$(2) -rd out=$(3) -rd top=$(DESIGN_NAME) \
+                -rd tech=$(LAYER_MAP) -rd 'allow_empty=fakeram.*' \
+                -rd "lefs=$$(sed -n 's/^set tech(\(lef\|cell_lef\|macro_lef\)) *{\(.*\)}/\2/p' $(TECH) | tr '\n' ' ')" \
+                -rd "cells=$$(sed -n 's/^set tech(gds) *{\(.*\)}/\1/p' $(TECH))" \
+                -r $(1) > $(4) 2>&1 || (tail -20 $(4); exit 1)
 
 # run_picture SCRIPT,LOG
 run_picture   = QT_QPA_PLATFORM=offscreen $(TOOL_TIMEOUT) $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
@@ -58,5 +72,24 @@ run_reference_without_scan = $(TOOL_TIMEOUT) $(SYNTH_TOOL) ref --top $(DESIGN_NA
 # --------------------------------------------------------------------------
 .PHONY: tool-check
 tool-check:
-	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(PICTURE_TOOL) $(EQUIV_TOOL); do \
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(PICTURE_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+comma := ,
+
+# run_signoff CONFIG,OPTIONS,OUT: one whole run at a time, it takes up to 36 GB
+run_signoff = signoff run $(1) $(2) --out $(3)
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+SIM_TOOL      := poppy
+
+# run_simulation FILES,PLUSARGS,TOP,SEED,LOG: four states, from unknown, with
+# the cell models' paths and timing checks off
+run_simulation = $(TOOL_TIMEOUT) $(SIM_TOOL) sim -f $(1) $(if $(2),-f $(2)) --top $(3) --seed $(4) \
+                 -nospecify --timescale 1ns/1ps --threads $(THREADS) > $(5) 2>&1 \
+                 || (grep -v "has no time unit" $(5) | tail -30; exit 1)
