@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile : ogee_wpe from RTL to placed layout
+# Makefile : ogee_wpe from RTL to routed layout and sign-off
 # ==========================================================================
 
 include flow/config.mk
@@ -20,10 +20,18 @@ NETLIST    := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN  := $(BUILD)/floorplan/$(DESIGN_NAME).odb
 PLACED     := $(BUILD)/place/$(DESIGN_NAME).odb
 CLOCKED    := $(BUILD)/cts/$(DESIGN_NAME).odb
+GROUTED    := $(BUILD)/groute/$(DESIGN_NAME).odb
+ROUTED     := $(BUILD)/route/$(DESIGN_NAME).odb
+ECOED      := $(BUILD)/eco/$(DESIGN_NAME).odb
+FINAL      := $(BUILD)/final/$(DESIGN_NAME).odb
+GDS        := $(BUILD)/final/$(DESIGN_NAME).gds
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+ROUTE_TIMING := $(BUILD)/signoff/route_timing/report.json
 
 export TECH_VIEWS := $(abspath $(TECH))
 
-.PHONY: all setup synth counts outline floorplan place cts ir image check equiv clean
+.PHONY: all setup synth counts outline floorplan place cts groute route eco gds final ir image check equiv \
+        timing signoff clean
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -97,6 +105,95 @@ $(CLOCKED): $(PLACED) flow/cts.tcl flow/clocked.tcl $(FLOW_COMMON)
 	python3 scripts/check_no_slvt.py $(BUILD)/cts/$(DESIGN_NAME).def
 	cat $(BUILD)/cts/summary.txt
 
+# --------------------------------------------------------------------------
+# Global route: repair on routed wires, antennas
+# --------------------------------------------------------------------------
+groute: $(GROUTED)
+
+$(GROUTED): $(CLOCKED) flow/groute.tcl flow/clocked.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	CLOCKED_DB=$(CLOCKED) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/groute \
+	  $(call run_layout,flow/groute.tcl,$(LOGS)/groute.log)
+	python3 scripts/check_no_slvt.py $(BUILD)/groute/$(DESIGN_NAME).def
+	cat $(BUILD)/groute/summary.txt $(BUILD)/groute/corners.txt
+
+# --------------------------------------------------------------------------
+# Detailed route and filler cells
+# --------------------------------------------------------------------------
+route: $(ROUTED)
+
+$(ROUTED): $(GROUTED) flow/route.tcl flow/clocked.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	GROUTED_DB=$(GROUTED) GUIDES=$(BUILD)/groute/$(DESIGN_NAME).guide SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/route \
+	  $(call run_route,flow/route.tcl,$(LOGS)/route.log)
+	python3 scripts/check_no_slvt.py $(BUILD)/route/$(DESIGN_NAME).def
+	python3 scripts/check_reserved_tracks.py $(BUILD)/route/$(DESIGN_NAME).def \
+	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
+	cat $(BUILD)/route/summary.txt $(BUILD)/route/corners.txt
+
+# --------------------------------------------------------------------------
+# ECO: one repair round against the sign-off extraction of the routed block
+# --------------------------------------------------------------------------
+# A failing slack is what the round is for, so only a missing report stops it
+$(ROUTE_TIMING): $(ROUTED) $(SIGNOFF_CONFIG) $(SDC_ALL)
+	$(call run_signoff,$(SIGNOFF_CONFIG),-D stage=route --only slack$(comma)electrical,$(BUILD)/signoff/route_timing) || true
+	test -f $@
+
+eco: $(ECOED)
+
+$(ECOED): $(ROUTED) $(ROUTE_TIMING) flow/eco.tcl flow/clocked.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	ROUTED_DB=$(ROUTED) ECO_SPEF_DIR=$(BUILD)/signoff/route_timing/parasitics SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/eco \
+	  $(call run_route,flow/eco.tcl,$(LOGS)/eco.log)
+	python3 scripts/check_no_slvt.py $(BUILD)/eco/$(DESIGN_NAME).def
+	cat $(BUILD)/eco/corners_before.txt $(BUILD)/eco/corners.txt
+
+# --------------------------------------------------------------------------
+# Final database, DEF, netlist, GDS and picture
+# --------------------------------------------------------------------------
+final: $(FINAL)
+
+$(FINAL): $(ECOED) flow/final.tcl flow/clocked.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	STAGE_DB=$(ECOED) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/final \
+	  $(call run_layout,flow/final.tcl,$(LOGS)/final.log)
+	python3 scripts/check_no_slvt.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).v
+	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
+	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
+
+gds: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
+
+$(GDS): $(FINAL) flow/stream_gds.py
+	$(call run_stream,flow/stream_gds.py,$(BUILD)/final/$(DESIGN_NAME).def,$@,$(LOGS)/gds.log)
+
+$(BUILD)/final/$(DESIGN_NAME).png: $(FINAL) flow/image.tcl
+	IMAGE_DEF=$(BUILD)/final/$(DESIGN_NAME).def IMAGE_PNG=$@ \
+	  $(call run_picture,flow/image.tcl,$(LOGS)/final_image.log)
+
+# --------------------------------------------------------------------------
+# Sign-off: timing between layouts, and the whole run with own checks
+# --------------------------------------------------------------------------
+timing: $(FINAL)
+	$(call run_signoff,$(SIGNOFF_CONFIG),--only slack$(comma)electrical,$(BUILD)/signoff/timing)
+
+# Targets beyond sign-off: skew and insertion delay (ps), boundary registers
+# within a third of the core width of their pins (um)
+TARGET_SKEW          := 60
+TARGET_LATENCY       := 400
+TARGET_PORT_DISTANCE := 94
+
+signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
+	$(call run_signoff,$(SIGNOFF_CONFIG),,$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
+	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/cts/$(DESIGN_NAME).v $(BUILD)/groute/$(DESIGN_NAME).v \
+	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).v \
+	  $(BUILD)/final/$(DESIGN_NAME).def
+	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
+	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
+	python3 scripts/check_targets.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/report.json \
+	  --floorplan $(BUILD)/floorplan/check.txt --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
+	  --max-skew $(TARGET_SKEW) --max-latency $(TARGET_LATENCY) --port-distance $(TARGET_PORT_DISTANCE)
+	test ! -f $(BUILD)/signoff/full/failed
+
 # Static drop at the typical corner, on the placed design with its trees
 ir: $(BUILD)/cts/ir.txt
 
@@ -134,7 +231,8 @@ $(BUILD)/equiv/place/report.json: $(PLACED) $(EQUIV_PLACED_JOB) $(EQUIV_DROP_POR
 	$(call run_equiv,$(EQUIV_PLACED_JOB),$(BUILD)/equiv/place,$(BUILD)/equiv/inputs/reference.v,$(BUILD)/equiv/inputs/placed.v,$(BUILD)/synth/stages)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equiv $(LOGS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route \
+	  $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(LOGS)
 
 # --------------------------------------------------------------------------
 # Tests: the model, the project's own checks, sign-off's function checks,
@@ -161,3 +259,43 @@ function:
 
 early: $(PLACED)
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early
+
+# --------------------------------------------------------------------------
+# Simulations beyond sign-off: scan shift through the placed netlist, and
+# unknown outputs of the RTL after reset
+# --------------------------------------------------------------------------
+SCAN_DIR     := $(BUILD)/scan
+SCAN_CHAINS  := $(shell expr $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_AHB))
+XPROP_DIR    := $(BUILD)/xprop
+CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(wildcard tb/models/*.sv)
+SIM_SEED     ?= 1
+
+.PHONY: scan-sim xprop
+
+# The shift takes the netlist of the last placement as it stands and never
+# runs the layout, so that it can run beside the later stages.
+SCAN_NETLIST := $(BUILD)/place/$(DESIGN_NAME).v
+
+# The kit models its RVT cells only, and each LVT cell behaves as its RVT
+# twin, so every model file is used twice, the second time under LVT names.
+scan-sim: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv $(MACRO_MODELS)
+	@mkdir -p $(SCAN_DIR)/cells
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --plusargs $(SCAN_DIR)/chains.f
+	for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
+	  cp $$model $(SCAN_DIR)/cells/ && \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_DIR)/cells/lvt_$$(basename $$model) || exit 1; \
+	done
+	printf '%s\n' $(SCAN_DIR)/cells/*.v $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/files.f
+	$(call run_simulation,$(SCAN_DIR)/files.f,$(SCAN_DIR)/chains.f,scan_shift_tb,$(SIM_SEED),$(SCAN_DIR)/run.log)
+	grep "^scan shift:" $(SCAN_DIR)/run.log
+	grep -q "^scan shift: pass" $(SCAN_DIR)/run.log
+
+xprop: design.json $(RTL) tb/xprop_tb.sv $(MACRO_MODELS)
+	@mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(RTL) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/xprop_tb.sv > $(XPROP_DIR)/files.f
+	$(call run_simulation,$(XPROP_DIR)/files.f,,xprop_tb,$(SIM_SEED),$(XPROP_DIR)/run.log)
+	grep "^xprop:" $(XPROP_DIR)/run.log
+	grep -q "^xprop: pass" $(XPROP_DIR)/run.log

@@ -14,7 +14,8 @@ export CORE_ASPECT           := 1.25
 export CORE_MARGIN           := 2.16
 export MACRO_ROW_HALO        := 1.08
 export PIN_CHANNEL           := 14
-export BAND_HEIGHT           := 168
+export BAND_HEIGHT           := 169.44
+export MACRO_STACK_GAP       := 0.48
 export TAP_DISTANCE          := 25
 
 # --------------------------------------------------------------------------
@@ -40,4 +41,23 @@ export SCAN_CHAINS_AHB       := 1
 # --------------------------------------------------------------------------
 export PLACE_DENSITY         := 0.60
 export SETUP_MARGIN          := 0
-export HOLD_MARGIN           := 5
+export HOLD_MARGIN           := 15
+
+# --------------------------------------------------------------------------
+# Clock trees (ps)
+# --------------------------------------------------------------------------
+export CTS_MAX_SKEW          := 30
+export CTS_MAX_SLEW          := 50
+export SRAM_CLOCK_PIN        := clk
+export SRAM_CLOCK_BUFFER     := BUFx12f_ASAP7_75t_L
+export SRAM_PIN_BUFFER       := BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_REACH      := 30
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+export ROUTE_ADJUSTMENTS     := 
+export ROUTE_SETUP_MARGIN    := 20
+export ROUTE_THREADS         := 8
+export ROUTE_TIME_LIMIT      := 5100
+export FILL_CELLS            := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -2,17 +2,28 @@
 # cts.tcl : clock trees, then setup and hold repair at SS and FF
 # ==========================================================================
 
-source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clocked.tcl
 load_stage $::env(PLACED_DB) {SS FF}
 setup_timing $::env(SDC)
 setup_layers
-
-# As in placement: scan enable free, its own paths untimed
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
 free_scan_enable
+mark_cells
+
+# --------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# --------------------------------------------------------------------------
+# The tree builder puts the macros on a tree of their own, clocked well
+# before the registers.  Their clock pins are taken off here and hung on
+# the register tree below.
+set sram_clocks {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  lappend sram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
 
 # --------------------------------------------------------------------------
 # Clock trees
@@ -20,13 +31,91 @@ free_scan_enable
 # The kit's clock wire value is that of the thin layers; the trees are
 # routed on M4 and above, so M5's value is taken.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -sink_clustering_enable -balance_levels \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set_propagated_clock [all_clocks]
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -no_inverters \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -max_sink_slew $::env(CTS_MAX_SLEW)
+adopt_into_regions
 
+# --------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# --------------------------------------------------------------------------
+# A leaf that drives its registers and a macro pin as well arrives some
+# 150 ps late at the macro.  Each macro gets a strong buffer of its own
+# instead, fed from the net above the nearest leaf and placed beside that
+# leaf's buffer, so that the long wire to the macro pin hangs on the new
+# buffer and the macro is clocked with the registers.  A macro further
+# away than the reach gets a second buffer at its pin, for the slew there.
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set pin_buffer  [[ord::get_db] findMaster $::env(SRAM_PIN_BUFFER)]
+set index 0
+foreach pair $sram_clocks {
+  lassign $pair iterm root
+  set leaves [clock_leaves $root]
+  if {![llength $leaves]} {
+    error "cts: no register leaf under [$root getName]"
+  }
+  lassign [pin_centre $iterm] x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [[[driver_of $leaf] getInst] getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[driver_of $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create [block] $sram_buffer clkbuf_sram_$index]
+  set net [odb::dbNet_create [block] clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  if {[$leaf_buffer getRegion] ne "NULL"} {
+    [$leaf_buffer getRegion] addInst $buffer
+  }
+  if {[microns $best_distance] > $::env(SRAM_CLOCK_REACH)} {
+    set repeater [odb::dbInst_create [block] $pin_buffer clkbuf_sram_pin_$index]
+    set pin_net [odb::dbNet_create [block] clknet_sram_pin_$index]
+    $pin_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set region [region_at $x $y]
+    if {$region eq "NULL"} {
+      set region [region_at [expr {$x + [dbu 2]}] $y]
+    }
+    if {$region eq "NULL"} {
+      set region [region_at [expr {$x - [dbu 2]}] $y]
+    }
+    if {$region ne "NULL"} {
+      $region addInst $repeater
+    }
+  } else {
+    $iterm connect $net
+  }
+  puts [format "cts: %-48s from %-28s %6.1f um away" [[$iterm getInst] getName] [$feed getName] [microns $best_distance]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Constraints again, with the tree built
+# --------------------------------------------------------------------------
 # Port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 free_scan_enable
 estimate_parasitics -placement
 report_clock_skew
@@ -36,14 +125,12 @@ report_clock_skew
 # --------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+adopt_into_regions
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
 report_stage $::env(STAGE_DIR)
-foreach corner {SS FF} {
-  report_checks -path_delay max -scene $corner -format summary -group_path_count 3 > $::env(STAGE_DIR)/setup_$corner.txt
-  report_checks -path_delay min -scene $corner -format summary -group_path_count 3 > $::env(STAGE_DIR)/hold_$corner.txt
-}
-report_clock_skew > $::env(STAGE_DIR)/skew.txt
+report_corners $::env(STAGE_DIR)
+report_tree $::env(STAGE_DIR)
 save_stage $::env(STAGE_DIR)

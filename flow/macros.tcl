@@ -9,8 +9,9 @@ set core_x1   [microns [$core xMax]]
 set core_y1   [microns [$core yMax]]
 set channel   $::env(PIN_CHANNEL)
 set band      $::env(BAND_HEIGHT)
+set stack_gap $::env(MACRO_STACK_GAP)
 
-# Free-standing macros snap to the site grid; walls abut or sit flush
+# Free-standing macros snap to the site grid; walls sit flush with an edge
 set site_w    0.054
 set grid_y    0.048
 
@@ -87,14 +88,29 @@ if {$moments_w < $channel} {
 # --------------------------------------------------------------------------
 # Luma walls, flush with the north edge
 # --------------------------------------------------------------------------
+# Macros in a wall stand a small gap apart.  Abutted, the lowest read pin
+# of the upper macro lies 48 nm above the lower one's obstruction and can't
+# be reached without a spacing fault.  The gap is whole M4 pitches, so that
+# the pins stay on their tracks.
+if {abs($stack_gap / 0.048 - round($stack_gap / 0.048)) > 1e-6} {
+  error "macros: stack gap $stack_gap um is not a multiple of the M4 pitch"
+}
+proc stacked_y {top row height} {
+  global stack_gap
+  return [expr {$top - ($row + 1) * $height - $row * $stack_gap}]
+}
+
 # West wall mirrored so that its pins face the spine
 foreach inst [lrange $luma 0 3] row {0 1 2 3} {
-  put_macro $inst $luma_west_x [expr {$core_y1 - ($row + 1) * $luma_h}] MY
+  put_macro $inst $luma_west_x [stacked_y $core_y1 $row $luma_h] MY
 }
 foreach inst [lrange $luma 4 7] row {0 1 2 3} {
-  put_macro $inst $luma_east_x [expr {$core_y1 - ($row + 1) * $luma_h}] R0
+  put_macro $inst $luma_east_x [stacked_y $core_y1 $row $luma_h] R0
 }
-set band_y0 [expr {$core_y1 - 4 * $luma_h}]
+set band_y0 [stacked_y $core_y1 3 $luma_h]
+if {abs($core_y1 - $band_y0 - $band) > 0.001} {
+  error "macros: the luma walls are [format %.3f [expr {$core_y1 - $band_y0}]] um tall, the band $band um"
+}
 
 # --------------------------------------------------------------------------
 # Current buffers at the south end of the spine, facing the SAD tree
@@ -108,23 +124,23 @@ put_macro [lindex $current 1] [snap_down [expr {$spine_x1 - $channel - $current_
 # Chroma walls facing each other across the moments channel
 # --------------------------------------------------------------------------
 foreach inst [lrange $chroma 0 1] row {0 1} {
-  put_macro $inst $chroma_a_x [expr {$core_y1 - ($row + 1) * $chroma_h}] MY
+  put_macro $inst $chroma_a_x [stacked_y $core_y1 $row $chroma_h] MY
 }
 foreach inst [lrange $chroma 2 3] row {0 1} {
-  put_macro $inst $chroma_b_x [expr {$core_y1 - ($row + 1) * $chroma_h}] R0
+  put_macro $inst $chroma_b_x [stacked_y $core_y1 $row $chroma_h] R0
 }
 
 # --------------------------------------------------------------------------
 # Region store along the south-east edge
 # --------------------------------------------------------------------------
 foreach inst [lrange $region 0 1] row {0 1} {
-  put_macro $inst $region_a_x [expr {$core_y0 + $row * $region_h}] R0
+  put_macro $inst $region_a_x [expr {$core_y0 + $row * ($region_h + $stack_gap)}] R0
 }
 foreach inst [lrange $region 2 3] row {0 1} {
-  put_macro $inst $region_b_x [expr {$core_y0 + $row * $region_h}] MY
+  put_macro $inst $region_b_x [expr {$core_y0 + $row * ($region_h + $stack_gap)}] MY
 }
 foreach inst [lrange $region 4 5] row {0 1} {
-  put_macro $inst $region_c_x [expr {$core_y0 + $row * $region_h}] R0
+  put_macro $inst $region_c_x [expr {$core_y0 + $row * ($region_h + $stack_gap)}] R0
 }
 
 # --------------------------------------------------------------------------
@@ -145,4 +161,4 @@ foreach inst [concat $luma $chroma $region $current $vectors] {
 set pin_extent(north) [list [expr {$spine_x0 + 2}] [expr {$spine_x1 - 2}]]
 set pin_extent(south) [list [expr {$spine_x0 + 2}] [expr {$spine_x1 - 2}]]
 set pin_extent(west)  [list [expr {$core_y0 + 2}] [expr {$band_y0 - 2}]]
-set pin_extent(east)  [list [expr {$core_y0 + 2 * $region_h + 2}] [expr {$core_y1 - 2}]]
+set pin_extent(east)  [list [expr {$core_y0 + 2 * $region_h + $stack_gap + 2}] [expr {$core_y1 - 2}]]

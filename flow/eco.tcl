@@ -1,0 +1,158 @@
+# ==========================================================================
+# eco.tcl : repair round on the routed block against extracted wires
+# ==========================================================================
+
+source [file dirname [info script]]/clocked.tcl
+load_clocked_stage $::env(ROUTED_DB) $::env(SDC)
+set_thread_count $::env(ROUTE_THREADS)
+file mkdir $::env(STAGE_DIR)
+
+# --------------------------------------------------------------------------
+# Input ports that meet logic
+# --------------------------------------------------------------------------
+# Sign-off wants a buffer between each switching input and the logic it
+# drives; repair may have taken some away.
+set port_buffer BUFx2_ASAP7_75t_R
+
+proc is_repeater_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc bare_inputs {} {
+  set found {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net isSpecial]
+        || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core clk_ahb}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![is_repeater_cell [$iterm getInst]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc buffer_inputs {bterms cell} {
+  set index 0
+  foreach bterm $bterms {
+    set box [$bterm getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location $location \
+      -buffer_name port_buffer_$index -net_name port_net_$index
+    incr index
+  }
+  puts "eco: $index input ports buffered"
+}
+
+# --------------------------------------------------------------------------
+# Parasitics of the sign-off extraction
+# --------------------------------------------------------------------------
+# The kit has one set of extraction rules, so one SPEF serves both corners
+# unless each has its own.
+set spefs [glob -nocomplain $::env(ECO_SPEF_DIR)/*.spef]
+if {![llength $spefs]} {
+  error "eco: no SPEF in $::env(ECO_SPEF_DIR)"
+}
+foreach corner {SS FF} {
+  set own [lsearch -inline -glob $spefs */$corner.spef]
+  set spef [expr {$own ne "" ? $own : [lindex $spefs 0]}]
+  read_spef -corner $corner $spef
+  puts "eco: $corner parasitics from $spef"
+}
+# Shift mode times each reset pin's hold into its synchronizer's first
+# stage, which the functional constraints leave out; the same check is
+# taken back here so that the round repairs it too.
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ahb_n}]
+
+report_corners $::env(STAGE_DIR)
+file rename -force $::env(STAGE_DIR)/corners.txt $::env(STAGE_DIR)/corners_before.txt
+
+set setup_ok [expr {[worst_slack -max] >= $::env(SETUP_MARGIN)}]
+set hold_ok  [expr {[worst_slack -min] >= 0}]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limits_ok [expr {![regexp {VIOLATED} $limits]}]
+
+set bare [bare_inputs]
+
+if {$setup_ok && $hold_ok && $limits_ok && ![llength $bare]} {
+  puts "eco: nothing to repair"
+} else {
+  # ------------------------------------------------------------------------
+  # Repair
+  # ------------------------------------------------------------------------
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  buffer_inputs $bare $port_buffer
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+  # Only new and resized cells move in legalisation
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  adopt_into_regions
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net whose pins changed or moved are routed again
+  set touched [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 \
+    -output_drc $::env(STAGE_DIR)/drc.rpt \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# --------------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------------
+# The database goes out before extraction, which drops the router's patches
+save_stage $::env(STAGE_DIR)
+extract_parasitics -ext_model_file $tech(rcx_rules)
+report_stage $::env(STAGE_DIR)
+report_corners $::env(STAGE_DIR)
+report_tree $::env(STAGE_DIR)
