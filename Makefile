@@ -243,7 +243,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 
 .PHONY: test model-test script-test function early
 
-test: model-test script-test function place check equiv early
+test: model-test script-test xprop function place check scan-sim equiv early
 
 model-test:
 	python3 -m unittest discover -s model
