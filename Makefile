@@ -186,7 +186,7 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
 	$(call run_signoff,$(SIGNOFF_CONFIG),,$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
 	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/cts/$(DESIGN_NAME).v $(BUILD)/groute/$(DESIGN_NAME).v \
 	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).v \
-	  $(BUILD)/final/$(DESIGN_NAME).def
+	  $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/layout/final.v
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
 	python3 scripts/check_targets.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/report.json \

@@ -419,13 +419,15 @@ Die, with a 2.16 um margin       287.28 x 231.12 um
 
 The floorplan follows the data flow from the north edge to the south edge.
 
-* The eight luma banks stand in two walls of four, 168 um tall, flush with the
-  north edge. The west wall is mirrored (MY) so that its pins face east, and
+* The eight luma banks stand in two walls of four, flush with the north edge.
+  The banks of a wall stand 0.48 um (ten M4 pitches) apart, so that the
+  lowest read pin of the upper bank can be reached past the lower bank's M4
+  obstruction, and a wall is 169.44 um tall. The west wall is mirrored (MY) so that its pins face east, and
   the east wall (R0) faces west. The channel between them is the search spine,
   113 um wide: the fill and weighting lanes at its north end under the
   ``rc_`` pins, then the aligner and SAD tree, then the search control.
 * The two current-block buffers sit side by side at the south end of the spine,
-  inside the 168 um band, with their pins toward the SAD tree. The spine must
+  inside the luma band, with their pins toward the SAD tree. The spine must
   be at least two buffer widths and three 14 um pin channels wide (108.5 um),
   because the lowest luma banks' pins face the buffers.
 * The four chroma banks form facing walls east of the spine, with the moment

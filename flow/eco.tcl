@@ -97,6 +97,11 @@ if {$setup_ok && $hold_ok && $limits_ok && ![llength $bare]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+  # Hold buffers hung on a weak driver's long wire broke the SS slew limit
+  # at sign-off, so limits are mended once more and hold checked after it.
+  repair_design
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
   # Only new and resized cells move in legalisation
   set locked {}
   foreach inst [[block] getInsts] {

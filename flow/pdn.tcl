@@ -19,6 +19,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 1.35 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.656 -pitch 5.376 -offset 0.032
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.416 -pitch 10.8 -offset 5.641 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
 
@@ -26,12 +27,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M7 carries no supply, so each M8 strap lies right over an M6 strap of its
-# net (VSS centres 0.657 um above the core plus multiples of 5.4, VDD at
-# 1.041) and joins it through stacked vias.  Default via arrays there and
-# between M8 and M9 break the cut spacing of V6, V7 and V8, so the cut pitch
-# is given.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.114 0.114}
+# M6 and M8 both run east-west, so they join through thin vertical M7
+# straps, each on one free M7 track (0.080 um plus multiples of 0.192 from
+# the die edge, clear of the reserved ones), one pair every 5.376 um.  A
+# stacked via straight from an M6 strap to the M8 strap over it becomes one
+# M7 bar the width of the core, which breaks the M7 width rule and blocks
+# every M7 track.  The cut pitch keeps V6 cuts 45 nm apart.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # --------------------------------------------------------------------------

@@ -464,8 +464,8 @@ def check_layers(design, settings, failures, limits):
     high = sorted({l for n in design["nets"].values() for l in n["layers"] if level(l) > level(top)})
     failures.check(not high, f"no signal wire above {top}", " ".join(high))
     special = {l for l in design["special_layers"] if re.fullmatch(r"M\d", l)}
-    allowed = {"M1", "M2", "M4", "M5", "M6", "M8", "M9"}
-    failures.check(special and special <= allowed, "supply wires on M1, M2, M5, M6, M8 and M9 (M4 macro pins)",
+    allowed = {"M1", "M2", "M4", "M5", "M6", "M7", "M8", "M9"}
+    failures.check(special and special <= allowed, "supply wires on M1, M2, M5 to M9 (M4 macro pins)",
                    " ".join(sorted(special - allowed)) or "none found")
     failures.check("M9" in special and "M8" in special, "supply mesh on M8 and M9")
 

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# check_reserved_tracks.py : no signal wire on reserved tracks
+# check_reserved_tracks.py : reserved tracks kept free of wires
 # ==========================================================================
 """Fail if a signal wire or via of a routed DEF lies on a reserved track.
 
 Usage: scripts/check_reserved_tracks.py DEF --layer M7 --every 3
 
 Every N-th track of the layer's X grid, counted from the first, is
-reserved.  Supply nets (SPECIALNETS) may cross it.  Wires are checked, and
-vias only where a wire on the layer ends on them.  A DEF without units, that
+reserved.  Signal wires may not touch one, and supply straps on the layer
+must keep a wire's spacing from it; supply vias may cross it.  Vias are
+checked only where a wire on the layer ends on them.  A DEF without units, that
 grid, a NETS section or any signal wire on the layer fails.
 """
 
@@ -60,6 +61,26 @@ def signal_segments(text, layer):
     return segments
 
 
+def supply_segments(text, layer):
+    """(x0, y0, x1, y1, width, net) of every supply stripe on the layer."""
+    section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        return []
+    segments = []
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = words[1]
+        pattern = (r"(?:ROUTED|NEW)\s+" + re.escape(layer) + r"\s+(\d+)[^()]*?\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                   r"\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+        for width, x0, y0, x1, y1 in re.findall(pattern, statement):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            segments.append((int(x0), int(y0), int(x1), int(y1), int(width), net))
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -105,6 +126,15 @@ def main():
     if not checked:
         print(f"check_reserved_tracks: {args.def_file}: no signal wire on {args.layer}, nothing checked")
         return 1
+
+    # Supply straps may cross a reserved track only with a via
+    spacing = 2 * half
+    for x0, y0, x1, y1, width, net in supply_segments(text, args.layer):
+        low, high = min(x0, x1) - width // 2, max(x0, x1) + width // 2
+        for centre in reserved:
+            if low - spacing < centre + half and high + spacing > centre - half:
+                failures.append((net, x0, y0, x1, y1, centre))
+                break
 
     if failures:
         print(f"check_reserved_tracks: {args.def_file}: FAIL, {len(failures)} {args.layer} segments on reserved tracks")
