@@ -47,7 +47,7 @@ module wpe_current_buf (
   assign read_data = buffer_q[1] ? buffer_data[1] : buffer_data[0];
 
   // The flow counts keep the fill off the buffer being read
-  write_read : assert property (@(posedge clk) disable iff (rst)
+  write_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cur_we && read_valid && cur_buffer == read_buffer));
 
 endmodule

@@ -151,13 +151,13 @@ module wpe_sad (
   // Checks
   // ------------------------------------------------------------------------
   // Accumulate and compare finish in the cycle after the tree output
-  abandon_in_one_cycle : assert property (@(posedge clk) disable iff (rst)
+  abandon_in_one_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     live && reaches |=> result_valid && !result_better && dropping);
 
-  better_in_one_cycle : assert property (@(posedge clk) disable iff (rst)
+  better_in_one_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     live && !reaches && tag_q[2].last |=> result_valid && result_better && best_cost == $past(sum));
 
-  dropped_reads_ignored : assert property (@(posedge clk) disable iff (rst)
+  dropped_reads_ignored : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     valid_q[2] && dropping && !tag_q[2].first |-> !live);
 
 endmodule

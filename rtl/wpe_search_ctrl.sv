@@ -1129,25 +1129,25 @@ module wpe_search_ctrl
 
   assign search_read = tag_valid_q[0] & tag_q[0].search;
 
-  abandoned_reads_dropped : assert property (@(posedge clk) disable iff (rst)
+  abandoned_reads_dropped : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     search_send && !launch && !start_block |-> !abandoned[effective_index]
       && !(result_valid && !result_better && result_candidate == effective_index));
 
-  dependent_step_gap : assert property (@(posedge clk) disable iff (rst)
+  dependent_step_gap : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     search_read && tag_q[0].dependent |->
       $past(search_read, 1) || $past(search_read, 2) || $past(search_read, 3)
       || $past(search_read, 4) || $past(search_read, 5) || $past(search_read, 6)
       || $past(search_read, 7) || $past(search_read, 8) || $past(search_read, 9)
       || $past(search_read, 10));
 
-  candidates_listed : assert property (@(posedge clk) disable iff (rst)
+  candidates_listed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     advance |-> list_ready);
 
-  planner_free : assert property (@(posedge clk) disable iff (rst)
+  planner_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     plan_busy && plan_target == 1'(PLAN_L) |-> !(searching && result_valid && result_better
       && result_candidate != last_live));
 
-  strip_start_idle : assert property (@(posedge clk) disable iff (rst)
+  strip_start_idle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     strip_start |-> state == S_IDLE);
 
 endmodule

@@ -119,7 +119,7 @@ module wpe_vector_store (
   // ------------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------------
-  single_port : assert property (@(posedge clk) disable iff (rst)
+  single_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({vbeat_valid, write_valid, read_valid}));
 
 endmodule

@@ -137,10 +137,10 @@ module wpe_window (
   // ------------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------------
-  luma_write_read : assert property (@(posedge clk) disable iff (rst)
+  luma_write_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(lwin_we && read_q));
 
-  chroma_write_read : assert property (@(posedge clk) disable iff (rst)
+  chroma_write_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cwin_we && crd_valid));
 
 endmodule

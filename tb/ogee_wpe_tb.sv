@@ -217,11 +217,11 @@ module ogee_wpe_tb;
   bit     core_checks       = 1'b0;
 
   // The internal reset asserts at the second edge after the pin falls, and
-  // registered outputs clear one edge later. A transfer is forbidden from the
-  // fourth edge after the fall up to the second edge after the rise.
+  // the handshake registers clear on that same edge. A transfer is forbidden
+  // from the third edge after the fall up to the second edge after the rise.
   function automatic bit core_in_reset();
     if (!rst_core_n)
-      return core_low_edges >= 3;
+      return core_low_edges >= 2;
     return core_long_reset && core_high_edges <= 1;
   endfunction
 
