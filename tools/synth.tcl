@@ -36,8 +36,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Units stay as modules for counting only; logic is still optimised across
+# Units stay as modules for counting only; logic is still optimised across.
+# The reset synchronizers keep their borders, so that the test-mode select
+# of each reset stays one gate and the pin reaches no other logic in func.
 set_keep_hierarchy -all -across
+set_keep_hierarchy wpe_reset_sync
 
 read_sdc -read_dir /opt/signoff $sdc
 
