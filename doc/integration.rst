@@ -60,7 +60,7 @@ east        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 ``clk_core`` (850 MHz) and ``clk_ahb`` (400 MHz) are asynchronous and must be
 kept in separate clock groups at the top. Each reset pin is synchronized in
 the block on both edges, so the clock of its domain must run for at least
-three cycles while the pin is low. The port budgets the block was closed
+four cycles while the pin is low. The port budgets the block was closed
 against are 530 ps of outside delay on the cache ports, 470 ps on the result
 stream and 1.25 ns on AHB, counted from the mean clock arrival at the block's
 boundary registers. In ``shift`` both clocks run at 100 MHz and the scan ports

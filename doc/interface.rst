@@ -238,7 +238,8 @@ Cache stops accepting requests              requests wait, results unchanged
 ==================
 
 Each domain's reset is synchronized on both edges, so every output changes on
-a clock edge. The port handshake registers take the synchronizer's first
+a clock edge. The internal reset asserts and releases at the third edge after
+the pin changes. The port handshake registers take the synchronizer's second
 stage, so they fall on the edge on which the domain enters reset. While a domain's internal reset is asserted no port of it
 accepts a transfer: ``rc_req_valid``, ``rc_rsp_ready`` and ``res_valid`` are
 low, and the AHB slave drives ``ahb_hreadyout`` high with OKAY and ignores the

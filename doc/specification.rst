@@ -375,11 +375,13 @@ core's reset state through a synchronizer. A reset of either domain can end a
 handshake but never start a job.
 
 Each domain's reset is synchronized on both edges by ``wpe_reset_sync``: the
-internal reset asserts at the second clock edge after the pin falls and
-releases at the second edge after it rises, so every register, the handshake
-outputs included, changes on a clock edge. The clock must run for at least
-three cycles while the pin is low. In ``test_mode`` the pin drives the internal
-reset directly.
+internal reset asserts at the third clock edge after the pin falls and
+releases at the third edge after it rises, so every register, the handshake
+outputs included, changes on a clock edge. The port handshake registers take
+the second stage of the synchronizer, one edge ahead of the rest, so that they
+are low from the edge on which the domain enters reset. The clock must run
+for at least four cycles while the pin is low. In ``test_mode`` the pin drives
+the internal reset directly.
 
 * A core reset alone ends the job (the AHB side shows ABORTED), stops
   requests, clears the engine and the context, and invalidates the region

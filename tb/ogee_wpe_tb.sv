@@ -216,13 +216,14 @@ module ogee_wpe_tb;
   bit     core_long_reset   = 1'b0;
   bit     core_checks       = 1'b0;
 
-  // The internal reset asserts at the second edge after the pin falls, and
-  // the handshake registers clear on that same edge. A transfer is forbidden
-  // from the third edge after the fall up to the second edge after the rise.
+  // The internal reset asserts and releases at the third edge after the pin
+  // falls or rises, and the handshake registers clear on the asserting edge.
+  // A transfer is forbidden from the fourth edge after the fall up to the
+  // third edge after the rise.
   function automatic bit core_in_reset();
     if (!rst_core_n)
-      return core_low_edges >= 2;
-    return core_long_reset && core_high_edges <= 1;
+      return core_low_edges >= 3;
+    return core_long_reset && core_high_edges <= 2;
   endfunction
 
   // ========================================================================
@@ -518,7 +519,7 @@ module ogee_wpe_tb;
     // handshake outputs
     if (core_checks && $isunknown({rc_req_valid, rc_rsp_ready, res_valid}))
       fail("core handshake output unknown after reset");
-    if (core_checks && rst_core_n && core_long_reset && core_high_edges == 2 && rc_req_valid)
+    if (core_checks && rst_core_n && core_long_reset && core_high_edges == 3 && rc_req_valid)
       fail("request offered in the first cycle after the core reset");
 
     // request side
@@ -546,7 +547,7 @@ module ogee_wpe_tb;
         head = beats.pop_front();
         if (!head.stale && head.tag == 2'd0 && flush_state == 2)
           flush_state = 0;
-        if (rst_core_n && core_long_reset && core_high_edges == 2)
+        if (rst_core_n && core_long_reset && core_high_edges == 3)
           first_cycle_beats++;
       end else if (!(in_reset || (!rst_core_n && core_low_edges >= 2))) begin
         fail("beat refused outside core reset");
