@@ -160,3 +160,52 @@ sources.VSS = [
     ["M9", 284.960, 115.884], ["M9", 284.960, 159.084], ["M9", 284.960, 202.284],
 ]
 
+# ------------------------------------------------------------------
+# Inputs that no logic reads
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so HTRANS[1] alone tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register field lies above bit 22 of the write data"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rc_rsp_data[15]", "rc_rsp_data[31]", "rc_rsp_data[47]", "rc_rsp_data[63]", "rc_rsp_data[79]", "rc_rsp_data[95]", "rc_rsp_data[111]", "rc_rsp_data[127]", "rc_rsp_data[143]", "rc_rsp_data[159]", "rc_rsp_data[175]", "rc_rsp_data[191]", "rc_rsp_data[207]", "rc_rsp_data[223]", "rc_rsp_data[239]", "rc_rsp_data[255]"]
+reason = "a beat's 16-bit containers carry 10-bit samples or 14-bit vectors, so bit 15 of each is unused"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings and asynchronous inputs
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ahb_n"]
+modes  = ["func"]
+reason = "each reset pin reaches only the first stage of its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ahb_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the internal resets directly, so scan controls them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.start_req", "u_cdc.start_ack", "u_cdc.report_req", "u_cdc.report_ack", "u_core_reset.delayed"]
+reason = "four-phase start and report handshakes, and the core's reset state seen on the AHB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_hold"]
+reason = "job settings are held while the start request is up and taken by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.report_strips_done", "u_cdc.report_strip_cycles", "u_cdc.report_job_cycles", "u_cdc.report_rejected", "u_cdc.report_final"]
+reason = "counter and status snapshots are held while the report request is up and taken only after its synchronized request"
