@@ -1026,8 +1026,23 @@ module ogee_wpe_tb;
     reg_expect(REG_STATUS, 32'h0, "STATUS in test mode");
     if (!rc_rsp_ready)
       fail("core refuses beats in test mode with its reset pin high");
-    #0.9;
+
+    // the core's pin reaches its ports at the next edge in test mode, where
+    // the synchronizer would take three
+    drop_core_reset_pin();
+    @(posedge clk_core);
+    #0.1;
+    if (rc_rsp_ready)
+      fail("core reset pin does not bypass its synchronizer in test mode");
+
+    // leave test mode with the pin still low, so the domain stays in reset
+    // and leaves it through the synchronizer as usual
+    repeat (4) @(posedge clk_core);
+    #0.3;
     test_mode = 1'b0;
+    repeat (reset_cycles) @(posedge clk_core);
+    raise_core_reset_pin();
+    wait_status(STATUS_CORE_RESET, 32'h0, 100, "core leaving reset after test mode", data);
     reg_expect(REG_CTRL, 32'h0, "CTRL after a reset pulse in test mode");
     reg_write(REG_SEARCH, search_shadow);
     reg_write(REG_FIT, fit_shadow);
