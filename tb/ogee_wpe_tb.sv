@@ -216,13 +216,14 @@ module ogee_wpe_tb;
   bit     core_long_reset   = 1'b0;
   bit     core_checks       = 1'b0;
 
-  // The internal reset asserts at the second edge after the pin falls, and
-  // registered outputs clear one edge later. A transfer is forbidden from the
-  // fourth edge after the fall up to the second edge after the rise.
+  // The internal reset asserts and releases at the third edge after the pin
+  // falls or rises, and the handshake registers clear on the asserting edge.
+  // A transfer is forbidden from the fourth edge after the fall up to the
+  // third edge after the rise.
   function automatic bit core_in_reset();
     if (!rst_core_n)
       return core_low_edges >= 3;
-    return core_long_reset && core_high_edges <= 1;
+    return core_long_reset && core_high_edges <= 2;
   endfunction
 
   // ========================================================================
@@ -518,7 +519,7 @@ module ogee_wpe_tb;
     // handshake outputs
     if (core_checks && $isunknown({rc_req_valid, rc_rsp_ready, res_valid}))
       fail("core handshake output unknown after reset");
-    if (core_checks && rst_core_n && core_long_reset && core_high_edges == 2 && rc_req_valid)
+    if (core_checks && rst_core_n && core_long_reset && core_high_edges == 3 && rc_req_valid)
       fail("request offered in the first cycle after the core reset");
 
     // request side
@@ -546,7 +547,7 @@ module ogee_wpe_tb;
         head = beats.pop_front();
         if (!head.stale && head.tag == 2'd0 && flush_state == 2)
           flush_state = 0;
-        if (rst_core_n && core_long_reset && core_high_edges == 2)
+        if (rst_core_n && core_long_reset && core_high_edges == 3)
           first_cycle_beats++;
       end else if (!(in_reset || (!rst_core_n && core_low_edges >= 2))) begin
         fail("beat refused outside core reset");
@@ -1025,8 +1026,23 @@ module ogee_wpe_tb;
     reg_expect(REG_STATUS, 32'h0, "STATUS in test mode");
     if (!rc_rsp_ready)
       fail("core refuses beats in test mode with its reset pin high");
-    #0.9;
+
+    // the core's pin reaches its ports at the next edge in test mode, where
+    // the synchronizer would take three
+    drop_core_reset_pin();
+    @(posedge clk_core);
+    #0.1;
+    if (rc_rsp_ready)
+      fail("core reset pin does not bypass its synchronizer in test mode");
+
+    // leave test mode with the pin still low, so the domain stays in reset
+    // and leaves it through the synchronizer as usual
+    repeat (4) @(posedge clk_core);
+    #0.3;
     test_mode = 1'b0;
+    repeat (reset_cycles) @(posedge clk_core);
+    raise_core_reset_pin();
+    wait_status(STATUS_CORE_RESET, 32'h0, 100, "core leaving reset after test mode", data);
     reg_expect(REG_CTRL, 32'h0, "CTRL after a reset pulse in test mode");
     reg_write(REG_SEARCH, search_shadow);
     reg_write(REG_FIT, fit_shadow);
