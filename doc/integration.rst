@@ -19,8 +19,10 @@ and M9 for power, and its supply pins VDD and VSS are on M9.
 2. Hand-off views
 =================
 
-The views are built by ``make handoff`` from the final database into
-``build/handoff/``. The table lists them.
+The table lists the hand-off views. ``make gds`` builds the GDS, the final
+DEF and the final netlist into ``build/final/``. The LEF abstract, the timing
+models and the SPEF are not built by the Makefile yet, and the constraints and
+pin order are the committed files.
 
 =======================  =============================================================
 View                     Contents

@@ -445,8 +445,10 @@ pins are at least 14 um wide. The pin order is in ``flow/pin_order.cfg``.
 Signals route on M1 to M7. Every third M7 track is blocked for the chip's
 video buses across the whole block (1,497 tracks). M8 and M9 carry only
 power. The grid runs from the M1 rails through M5 straps every 1.35 um and M6
-straps every 5.4 um to an M8 and M9 mesh every 10.8 um, with the block's
-supply pins on M9. The M5 straps run across the macros onto their M4 supply
+straps every 5.4 um, then through pairs of one-track M7 straps every 5.376 um
+on free tracks, to an M8 and M9 mesh every 10.8 um, with the block's supply
+pins on M9. The M7 straps keep the V6 cuts apart (run 007) and a wire's
+spacing from every reserved track. The M5 straps run across the macros onto their M4 supply
 pins. At the usual 5.4 um M5 pitch the drop reached 9.2%, against the 3%
 limit.
 

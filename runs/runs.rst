@@ -13,14 +13,25 @@ the flow's own timing unless the row names sign-off. Area is standard-cell
 area without fill. A record of each run that decided something stands beside
 this table.
 
-=====  =======  =============  ======  ======  ======  ========  =====  ==========  ======================
-Run    Commit   Stage reached  WNS     TNS     Hold    Overflow  DRC    Cell area   Record
-=====  =======  =============  ======  ======  ======  ========  =====  ==========  ======================
-001a   54a7dbe  synthesis      -219    -46054  --      --        --     9,880 um2   001_first_synthesis
-001b   210c077  synthesis      -381    -58669  --      --        --     9,251 um2   001_first_synthesis
-002    7f9d596  placement      +51.1   0       -8.5    --        --     10,921 um2  002_first_placement
-002    7f9d596  clock trees    +45.7   0       +5.4    --        --     11,088 um2  002_first_placement
-=====  =======  =============  ======  ======  ======  ========  =====  ==========  ======================
+====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
+Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell area   Record
+====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
+001a  54a7dbe  synthesis       -219    -46054  --     --        --      9,880 um2   001_first_synthesis
+001b  210c077  synthesis       -381    -58669  --     --        --      9,251 um2   001_first_synthesis
+002   7f9d596  placement       +51.1   0       -8.5   --        --      10,921 um2  002_first_placement
+002   7f9d596  clock trees     +45.7   0       +5.4   --        --      11,088 um2  002_first_placement
+003   72b6756  clock trees     +7.6    0       +14.8  --        --      --          003_clock_trees
+004   72b6756  global route    +56.0   0       +15.0  0         --      11,375 um2  004_global_route
+005   72b6756  detailed route  +113.6  0       -48.4  0         0       11,339 um2  005_detailed_route
+006   72b6756  ECO             +71.0   0       +15.0  0         0       11,408 um2  006_eco_round
+008   72b6756  sign-off        +71.2   0       +4.0   0         22,993  11,408 um2  008_first_signoff
+007   594abab  ECO, new grid   +82.6   0       +15.0  0         0       --          007_supply_grid
+009   9e1fc4b  placement       +81.3   0       -8.5   --        --      --          009_rtl_freeze
+====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
-before any repair.
+before any repair. Rows 005 to 007 take the router's own extraction, row 008
+sign-off's extraction and timing, with hold at FF. The DRC count of row 008
+is the markers of the kit's deck beyond those of stock blocks. Run 008 judged
+the layout of runs 005 and 006. Run 010 (scan shift and four-state
+simulation) has a record but no row, since it places nothing.
