@@ -55,6 +55,10 @@ mutants, all and control            26/30, 19/20   pass
 placed setup WNS at SS              +51.1 ps       +81.3 ps
 ==================================  =============  ============================
 
+The same RTL on the grid of run 007 and the new pin order (commit
+``6629671``, the CI run from a clean clone) placed at +63.4 ps of setup at SS,
+TNS 0, 53.2% utilization, and passed the floorplan check's 180 rules.
+
 Not run on the changed RTL: routing, extraction and the whole sign-off run.
 These are the next layout work.
 
