@@ -192,7 +192,7 @@ def read_def(path):
 
 
 # --------------------------------------------------------------------------
-# Geometry helpers
+# Geometry
 # --------------------------------------------------------------------------
 def box_of(component, masters):
     width, height = masters[component["master"]]["size"]
