@@ -14,6 +14,10 @@ file mkdir $::env(STAGE_DIR)
 # drives; repair may have taken some away.
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Rerouted nets came out up to 18% slower than their estimate at SS (378 ps
+# against the 320 ps limit), so limits are repaired with that much in hand.
+set slew_margin 20
+
 proc is_repeater_cell {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -93,13 +97,13 @@ if {$setup_ok && $hold_ok && $limits_ok && ![llength $bare]} {
   remove_fillers
   global_route -start_incremental
   buffer_inputs $bare $port_buffer
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
   # Hold buffers hung on a weak driver's long wire broke the SS slew limit
   # at sign-off, so limits are mended once more and hold checked after it.
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
   # Only new and resized cells move in legalisation

@@ -39,7 +39,8 @@ supply on M7.
 ==========
 
 The table compares the layouts before and after the change, each after
-detailed routing.
+detailed routing; the last three rows are from the whole sign-off runs
+(runs 008 and 011).
 
 ================================  ===============  ==============
 Figure                            Bars on M7       M7 straps
@@ -52,12 +53,15 @@ Global route WNS / hold (ps)      +49.5 / +14.8    +61.7 / +14.4
 Detailed route, rounds / time     9 / 97 s         16 / 92 s
 Router violations                 0                0
 M7 signal segments                22,864           16,135
-V6 spacing and M7 width markers   22,993           to be judged
+V6 spacing and M7 width markers   22,993           0
+M7 signal wire (um)               52,206           126,127
+Static drop, VDD / VSS            0.64% / 1.23%    1.09% / 1.51%
 ================================  ===============  ==============
 
 4. Open points
 ==============
 
-* The drop on the new grid is judged by the next whole sign-off run.
+* The drop rose by about 0.4 points on each rail, since M6 now reaches M8
+  at points every 5.376 um rather than along the whole strap.
 * The specification names an M8 and M9 mesh over M6; it needs the M7
   straps.

@@ -28,6 +28,7 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 007   594abab  ECO, new grid   +82.6   0       +15.0  0         0       --          007_supply_grid
 009   9e1fc4b  placement       +81.3   0       -8.5   --        --      --          009_rtl_freeze
 009   6629671  placement       +63.4   0       -8.5   --        --      10,924 um2  009_rtl_freeze
+011   594abab  sign-off        +82.9   0       +5.1   0         0       --          011_second_signoff
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
