@@ -52,6 +52,7 @@ export SRAM_CLOCK_PIN        := clk
 export SRAM_CLOCK_BUFFER     := BUFx12f_ASAP7_75t_L
 export SRAM_PIN_BUFFER       := BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_REACH      := 30
+export CLOCK_GATE_OUTPUT     := GCLK
 
 # --------------------------------------------------------------------------
 # Routing

@@ -37,7 +37,49 @@ clock_tree_synthesis \
   -no_inverters \
   -max_skew $::env(CTS_MAX_SKEW) \
   -max_sink_slew $::env(CTS_MAX_SLEW)
+
 adopt_into_regions
+
+# --------------------------------------------------------------------------
+# Clock gates beside the root of their gated tree
+# --------------------------------------------------------------------------
+# The placer leaves each clock gate near the logic of its enable, and the
+# tree builder puts the root buffer of the gated tree at the centre of the
+# gated registers.  The fill unit's gate, a one-fold drive, then drove 43 um
+# of wire to that root at a slew of 118 ps, and its 575 registers were
+# clocked 20 ps after all others (run 011).  Each gate is moved beside its
+# root buffer, so that the long wire hangs on the strong buffer that feeds
+# the gate.  New tree cells have joined the regions of their loads by now,
+# and a gate stays where its region does not hold the root.
+foreach inst [[block] getInsts] {
+  set output [$inst findITerm $::env(CLOCK_GATE_OUTPUT)]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set roots {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots [$iterm getInst]
+    }
+  }
+  set root [lindex $roots 0]
+  if {[llength $roots] != 1 || ![is_clock_buffer $root]} {
+    puts "cts: clock gate [$inst getName] stays, it drives [llength $roots] pins"
+    continue
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [$root getLocation] x y
+  set y [expr {$y + [[$root getMaster] getHeight]}]
+  set region [$inst getRegion]
+  set there [region_at $x $y]
+  if {$region ne "NULL" && ($there eq "NULL" || [$there getName] ne [$region getName])} {
+    puts "cts: clock gate [$inst getName] stays, its region does not hold [$root getName]"
+    continue
+  }
+  $inst setLocation $x $y
+  puts [format "cts: clock gate %-32s moved %6.1f um to %s" [$inst getName] \
+    [microns [expr {abs($x - $x0) + abs($y - $y0)}]] [$root getName]]
+}
 
 # --------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
