@@ -182,8 +182,12 @@ TARGET_SKEW          := 60
 TARGET_LATENCY       := 400
 TARGET_PORT_DISTANCE := 94
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
+# which later runs are held to
+SIGNOFF_RECORD ?=
+
 signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
-	$(call run_signoff,$(SIGNOFF_CONFIG),,$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
+	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_RECORD),$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
 	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/cts/$(DESIGN_NAME).v $(BUILD)/groute/$(DESIGN_NAME).v \
 	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).v \
 	  $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/layout/final.v
