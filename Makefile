@@ -31,7 +31,7 @@ ROUTE_TIMING := $(BUILD)/signoff/route_timing/report.json
 export TECH_VIEWS := $(abspath $(TECH))
 
 .PHONY: all setup synth counts outline floorplan place cts groute route eco gds final ir image check equiv \
-        timing signoff clean
+        timing signoff views clean
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -198,6 +198,53 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
 	  --max-skew $(TARGET_SKEW) --max-latency $(TARGET_LATENCY) --port-distance $(TARGET_PORT_DISTANCE)
 	test ! -f $(BUILD)/signoff/full/failed
 
+# --------------------------------------------------------------------------
+# Hand-off views: GDS, netlist, LEF abstract, SPEF, Liberty per corner, SDC
+# per mode, from the final database.  Each timing model is written in a
+# session of its own corner, from constraints without the port driving cell.
+# --------------------------------------------------------------------------
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES   := $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).lef \
+                $(VIEWS)/$(DESIGN_NAME).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME).v: $(FINAL)
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$(DESIGN_NAME).v $@
+
+# Every used layer blocked, then the reserved tracks opened and checked
+$(VIEWS)/$(DESIGN_NAME).lef: $(FINAL) flow/views.tcl flow/abstract_tracks.py scripts/check_reserved_tracks.py
+	@mkdir -p $(LOGS) $(VIEWS)
+	VIEW=lef VIEW_FILE=$(VIEWS)/blocked.lef FINAL_DB=$(FINAL) \
+	  $(call run_layout,flow/views.tcl,$(LOGS)/views_lef.log)
+	python3 flow/abstract_tracks.py $(VIEWS)/blocked.lef $(BUILD)/final/$(DESIGN_NAME).def \
+	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) -o $@
+	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
+	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) --lef $@
+
+$(VIEWS)/$(DESIGN_NAME).spef: $(FINAL) flow/views.tcl
+	@mkdir -p $(LOGS) $(VIEWS)
+	VIEW=spef VIEW_FILE=$@ FINAL_DB=$(FINAL) \
+	  $(call run_layout,flow/views.tcl,$(LOGS)/views_spef.log)
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
+	VIEW=lib CORNER=$* VIEW_FILE=$@ FINAL_DB=$(FINAL) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
+	  $(call run_layout,flow/views.tcl,$(LOGS)/views_lib_$*.log)
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
+	VIEW=sdc VIEW_FILE=$@ FINAL_DB=$(FINAL) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=constraints/$(DESIGN_NAME)_$*.sdc \
+	  $(call run_layout,flow/views.tcl,$(LOGS)/views_sdc_$*.log)
+
 # Static drop at the typical corner, on the placed design with its trees
 ir: $(BUILD)/cts/ir.txt
 
@@ -257,6 +304,8 @@ model-test:
 script-test:
 	! python3 scripts/check_no_slvt.py tests/cases/slvt_netlist_bad.v
 	! python3 scripts/check_no_slvt.py tests/cases/missing_netlist.v
+	python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_open.lef
+	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_blocked.lef
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

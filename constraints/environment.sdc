@@ -2,7 +2,12 @@
 # environment.sdc : port drivers and loads (fF)
 # ==========================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's own runs drive each input from a four-fold buffer.  The
+# hand-off timing models leave it out (flow/views.tcl), since the model
+# counts the driver's delay into every arc.
+if {![info exists ::sdc_no_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # The cache sits one block away
 set_load 20 [get_ports {rc_req_valid rc_req_tag[*] rc_req_kind[*] rc_req_ref[*]

@@ -19,27 +19,41 @@ and M9 for power, and its supply pins VDD and VSS are on M9.
 2. Hand-off views
 =================
 
-The table lists the hand-off views. ``make gds`` builds the GDS, the final
-DEF and the final netlist into ``build/final/``. The LEF abstract, the timing
-models and the SPEF are not built by the Makefile yet, and the constraints and
-pin order are the committed files.
+The table lists the hand-off views. ``make views`` builds them from the
+final database into ``build/views/`` (``flow/views.tcl``, one view a
+session); the pin order is the committed file.
 
 =======================  =============================================================
 View                     Contents
 =======================  =============================================================
 ``ogee_wpe.gds``         layout, macros as the kit's abstracts
-``ogee_wpe.lef``         abstract with pins, obstructions and the free M7 tracks
+``ogee_wpe.lef``         abstract: pins, every used layer blocked, M7 open on the
+                         reserved tracks
 ``ogee_wpe_SS.lib``      timing model at SS, 0.63 V, 100 C (also TT and FF)
 ``ogee_wpe.v``           final netlist with scan
-``ogee_wpe_SS.spef``     parasitics of the final layout (also FF)
-``ogee_wpe_func.sdc``    constraints of the functional mode (also ``shift``)
-``pin_order.cfg``        pin order by edge
+``ogee_wpe.spef``        parasitics of the final layout (the kit has one RC set)
+``ogee_wpe_func.sdc``    constraints of the functional mode with the clock tree
+                         built, as written by the timer (also ``shift``)
+``pin_order.cfg``        pin order by edge (``flow/pin_order.cfg``)
 =======================  =============================================================
 
 Each timing model is written in a session with only its own corner loaded,
-from constraints without a driving cell on the clock ports, because a model
-written with several corners loaded takes the slow clock-to-output at the
-fast corner and hides hold misses at the top.
+from the functional constraints without a driving cell on the input ports,
+because a model written with several corners loaded takes the slow
+clock-to-output at the fast corner and hides hold misses at the top, and a
+driving cell's delay would count into every arc. The models take the SPEF of
+the final layout, and their clock arcs include the block's own tree.
+
+The abstract is written with every used layer blocked over the block. On M7
+that one obstruction is then replaced by 1,496 strips that keep a wire's
+spacing (32 nm for a 32 nm wire) from each of the 1,497 reserved tracks
+(``flow/abstract_tracks.py``), and ``scripts/check_reserved_tracks.py
+--lef`` holds the written abstract to the same tracks as the routed DEF.
+
+The written constraints name the block's internal register clock pins as the
+reference of the port delays (the mean arrival at the boundary registers).
+They are the block's own; the encoder top times the block through the
+Liberty models.
 
 3. Pins and edges
 =================

@@ -4,13 +4,17 @@
 # ==========================================================================
 """Fail if a signal wire or via of a routed DEF lies on a reserved track.
 
-Usage: scripts/check_reserved_tracks.py DEF --layer M7 --every 3
+Usage: scripts/check_reserved_tracks.py DEF --layer M7 --every 3 [--lef ABSTRACT]
 
 Every N-th track of the layer's X grid, counted from the first, is
 reserved.  Signal wires may not touch one, and supply straps on the layer
 must keep a wire's spacing from it; supply vias may cross it.  Vias are
 checked only where a wire on the layer ends on them.  A DEF without units, that
 grid, a NETS section or any signal wire on the layer fails.
+
+With --lef, the block's LEF abstract is held to the same tracks: no
+obstruction of the layer may come within a wire's spacing of a wire on a
+reserved track, and an abstract without an obstruction on the layer fails.
 """
 
 import argparse
@@ -81,12 +85,31 @@ def supply_segments(text, layer):
     return segments
 
 
+def abstract_obstructions(text, layer):
+    """(x0, y0, x1, y1) in um of every obstruction of the layer in a LEF."""
+    section = re.search(r"^\s*OBS\b(.*?)^\s*END\b", text, re.M | re.S)
+    if not section:
+        raise ValueError("no OBS section")
+    rects = []
+    current = None
+    for line in section.group(1).splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            current = words[1]
+        elif words[0] == "RECT" and current == layer:
+            rects.append(tuple(float(value) for value in words[1:5]))
+    return rects
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--every", type=int, default=3)
     parser.add_argument("--half-width", type=float, default=0.016, help="wire half width in um")
+    parser.add_argument("--lef", help="LEF abstract of the block")
     args = parser.parse_args()
 
     try:
@@ -136,6 +159,34 @@ def main():
                 failures.append((net, x0, y0, x1, y1, centre))
                 break
 
+    # The abstract leaves room for a wire on each reserved track
+    blocked = []
+    if args.lef:
+        try:
+            rects = abstract_obstructions(Path(args.lef).read_text(), args.layer)
+        except (OSError, UnicodeDecodeError, ValueError) as error:
+            print(f"check_reserved_tracks: {args.lef}: cannot be read ({error})")
+            return 1
+        if not rects:
+            print(f"check_reserved_tracks: {args.lef}: no {args.layer} obstruction")
+            return 1
+        keep = 3 * half / dbu
+        for x0, y0, x1, y1 in rects:
+            for centre in reserved:
+                if x0 < centre / dbu + keep - 1e-6 and x1 > centre / dbu - keep + 1e-6:
+                    blocked.append((x0, y0, x1, y1, centre))
+                    break
+        if blocked:
+            print(f"check_reserved_tracks: {args.lef}: FAIL, {len(blocked)} {args.layer} obstructions "
+                  f"on reserved tracks")
+            for x0, y0, x1, y1, centre in blocked[:5]:
+                print(f"  ({x0} {y0}) ({x1} {y1}) over track {centre}")
+        else:
+            print(f"check_reserved_tracks: {args.lef}: pass ({len(rects)} {args.layer} obstructions, "
+                  f"{len(reserved)} reserved tracks open)")
+
+    if blocked and not failures:
+        return 1
     if failures:
         print(f"check_reserved_tracks: {args.def_file}: FAIL, {len(failures)} {args.layer} segments on reserved tracks")
         for net, x0, y0, x1, y1, centre in failures[:20]:

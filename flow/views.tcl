@@ -1,0 +1,55 @@
+# ==========================================================================
+# views.tcl : hand-off views of the routed block, one view a session
+# ==========================================================================
+# VIEW picks the view: lef (abstract), spef (extracted parasitics), lib (a
+# timing model at CORNER) or sdc (the constraints of MODE with the clock
+# tree built).  Each timing model is written in a session that holds its
+# own corner alone, since with several corners loaded a fast model takes
+# slow clock-to-output delays and hides hold misses at the top.
+
+source [file dirname [info script]]/common.tcl
+
+set view $::env(VIEW)
+set out  $::env(VIEW_FILE)
+file mkdir [file dirname $out]
+
+# The constraints as the integration reads them: the tree is built, and no
+# port has the driving cell that the block's own runs assume, since that
+# cell's delay would count into every arc of the model.
+proc read_view_constraints {sdc} {
+  set ::clock_tree_built 1
+  set ::sdc_no_driving_cell 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+switch $view {
+  lef {
+    load_stage $::env(FINAL_DB) {TT}
+    # Each used layer is blocked over the whole block; the reserved M7
+    # tracks are opened afterwards by flow/abstract_tracks.py
+    write_abstract_lef -bloat_occupied_layers $out
+  }
+  spef {
+    load_stage $::env(FINAL_DB) {TT}
+    extract_parasitics -ext_model_file $tech(rcx_rules)
+    write_spef $out
+  }
+  lib {
+    set corner $::env(CORNER)
+    load_stage $::env(FINAL_DB) [list $corner]
+    read_spef $::env(SPEF)
+    read_view_constraints $::env(SDC)
+    write_timing_model -library_name ${design}_$corner -cell_name $design $out
+  }
+  sdc {
+    load_stage $::env(FINAL_DB) {SS}
+    read_spef $::env(SPEF)
+    read_view_constraints $::env(SDC)
+    write_sdc $out
+  }
+  default {
+    error "views: no view $view"
+  }
+}
+puts "views: wrote $out"
