@@ -196,6 +196,8 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
 	python3 scripts/check_targets.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/report.json \
 	  --floorplan $(BUILD)/floorplan/check.txt --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
 	  --max-skew $(TARGET_SKEW) --max-latency $(TARGET_LATENCY) --port-distance $(TARGET_PORT_DISTANCE)
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v SCAN_DIR=$(BUILD)/scan_final
+	$(MAKE) xprop
 	test ! -f $(BUILD)/signoff/full/failed
 
 # --------------------------------------------------------------------------
@@ -317,7 +319,7 @@ early: $(PLACED)
 # Simulations beyond sign-off: scan shift through the placed netlist, and
 # unknown outputs of the RTL after reset
 # --------------------------------------------------------------------------
-SCAN_DIR     := $(BUILD)/scan
+SCAN_DIR     ?= $(BUILD)/scan
 SCAN_CHAINS  := $(shell expr $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_AHB))
 XPROP_DIR    := $(BUILD)/xprop
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -327,8 +329,9 @@ SIM_SEED     ?= 1
 .PHONY: scan-sim xprop
 
 # The shift takes the netlist of the last placement as it stands and never
-# runs the layout, so that it can run beside the later stages.
-SCAN_NETLIST := $(BUILD)/place/$(DESIGN_NAME).v
+# runs the layout, so that it can run beside the later stages; make signoff
+# runs it again on the final netlist.
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN_NAME).v
 
 # The kit models its RVT cells only, and each LVT cell behaves as its RVT
 # twin, so every model file is used twice, the second time under LVT names.
