@@ -471,6 +471,11 @@ After the 5% late data derate           about 970
 Into a fakeram pin (10% derate)         about 940
 ======================================  =========
 
+The spread row is that between the launch and capture registers of one
+stage. Over the whole ``clk_core`` tree the arrival spread at SS is held to
+60 ps, a target of the project that ``scripts/check_targets.py`` checks
+after sign-off, together with an insertion delay of at most 400 ps.
+
 Every stage is planned at no more than 900 ps of logic and wire at placement,
 to leave room for routing. The bank read, the wire to the aligner and the
 aligner each have their own stage.

@@ -29,6 +29,7 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 009   9e1fc4b  placement       +81.3   0       -8.5   --        --      --          009_rtl_freeze
 009   6629671  placement       +63.4   0       -8.5   --        --      10,924 um2  009_rtl_freeze
 011   594abab  sign-off        +82.9   0       +5.1   0         0       --          011_second_signoff
+012   bf32cf2  sign-off        +80.5   0       +1.3   0         0       11,362 um2  012_release_signoff
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -36,4 +37,10 @@ before any repair. Rows 005 to 007 take the router's own extraction, row 008
 sign-off's extraction and timing, with hold at FF. The DRC count of row 008
 is the markers of the kit's deck beyond those of stock blocks. Run 008 judged
 the layout of runs 005 and 006. Run 010 (scan shift and four-state
-simulation) has a record but no row, since it places nothing.
+simulation) has a record but no row, since it places nothing. Row 012 is
+the build of a clean checkout of ``bd47789`` judged at ``bf32cf2`` (only the
+pending list changed); it gave SIGNOFF PASS.
+
+``runs/signoff.csv`` holds the main figures of run 012, written by the
+sign-off command (``make signoff SIGNOFF_RECORD=--record``); its record
+check holds later runs to them.
