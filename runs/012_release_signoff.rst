@@ -107,7 +107,21 @@ minimum delay. Report excerpt (``timing/func/FF/hold.rpt``)::
   98 hold buffers, buffered 36 input ports and rerouted 2,960 nets; no pin
   breaks a limit at sign-off.
 
-5. Not run, weaknesses
+5. Hand-off views
+=================
+
+``make views`` on the same build (commit ``bd47789``, 3 cores, 2.5 minutes)
+wrote the GDS, the final netlist, the LEF abstract, the SPEF, the Liberty
+models at SS, TT and FF and the SDC of both modes. The abstract check::
+
+    abstract_tracks: ogee_wpe.lef: 1497 reserved M7 tracks open, 1496 strips
+    check_reserved_tracks: ogee_wpe.lef: pass (1496 M7 obstructions, 1497 reserved tracks open)
+
+The abstract (469 pins) and the three models (484 pins each) were read back
+by the timer without error; res_valid's clock-to-output at the smallest load
+is 267 ps at FF and 467 ps at SS. No top-level design has read them yet.
+
+6. Not run, weaknesses
 ======================
 
 * The DRC deck ran on 140 of the die's 696 windows, which the command draws;
