@@ -131,9 +131,14 @@ is 267 ps at FF and 467 ps at SS. No top-level design has read them yet.
 * ``rtl`` is not a full proof: 682 of 44,117 compare points (the fill lanes'
   sums) rest on 20,000 random cycles. ``equiv`` and ``rtl`` compare with
   ``scan_en`` and ``test_mode`` at 0 and leave the scan outputs out.
-* Hold at FF has 1.3 ps left on the cache return port. Flat timing at the
-  encoder top may read a block's inner hold a few ps worse; the integration
-  notes give the port budget this rests on.
+* Hold at FF has 1.3 ps left on the cache return port. The ECO round
+  repaired against the route-stage extraction with a 15 ps margin and its
+  own timing read +15.0 ps at FF afterwards; sign-off's extraction of the
+  rerouted nets took 13.7 ps of it. A second round on the post-ECO
+  extraction would restore the margin; it was not run, since the layout
+  would then need another whole run. Flat timing at the encoder top may
+  read a block's inner hold a few ps worse; the integration notes give the
+  port budget this rests on.
 * Four mutants survive (``tb/README.rst``).
 * Power and IR drop rest on the typical-only SRAM views and the locked macro
   powers, and are estimates. Glitch power is left out.
