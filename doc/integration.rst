@@ -79,7 +79,10 @@ the block on both edges, so the clock of its domain must run for at least
 four cycles while the pin is low. The port budgets the block was closed
 against are 530 ps of outside delay on the cache ports, 470 ps on the result
 stream and 1.25 ns on AHB, counted from the mean clock arrival at the block's
-boundary registers. In ``shift`` both clocks run at 100 MHz and the scan ports
+boundary registers. Hold at the inputs was closed against 0 ps of outside
+minimum delay from that same mean arrival; the cache return inputs keep the
+least, 1.3 ps at FF (run 012), so the top must not let ``rc_rsp_*`` change
+before that edge. In ``shift`` both clocks run at 100 MHz and the scan ports
 take 30% of the period.
 
 5. System requirements
