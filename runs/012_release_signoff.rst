@@ -124,10 +124,12 @@ is 267 ps at FF and 467 ps at SS. No top-level design has read them yet.
 6. Not run, weaknesses
 ======================
 
-* The DRC deck ran on 140 of the die's 696 windows, which the command draws;
-  other windows were not checked in this run (``--seed`` draws others).
-  154,807 markers lie in 14 rules that stock blocks break too, and are not
-  judged.
+* The DRC deck ran on 140 of the die's 696 windows, which the command draws
+  (154,807 markers lie in 14 rules that stock blocks break too, and are not
+  judged). Three more draws on the same build (``signoff run --only drc
+  --seed N`` for N = 2, 3, 4, 26 to 30 minutes each) passed too. Counted by
+  their centres in the window files, the four draws covered 290 of the 696
+  windows; the other 406 were not checked.
 * ``rtl`` is not a full proof: 682 of 44,117 compare points (the fill lanes'
   sums) rest on 20,000 random cycles. ``equiv`` and ``rtl`` compare with
   ``scan_en`` and ``test_mode`` at 0 and leave the scan outputs out.
