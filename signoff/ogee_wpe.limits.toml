@@ -91,3 +91,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_strip_cycles"       # FIGURE strip_cycles, sustained workload
 max    = 75000
+
+# ------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"             # 1.25:1 at 52% start utilization: die 287.28 x 231.12 um
+max    = 66400
