@@ -34,6 +34,13 @@ run_stream    = $(TOOL_TIMEOUT) $(GDS_TOOL) -zz -rd def_file=$(2) -rd out=$(3) -
                 -rd "cells=$$(sed -n 's/^set tech(gds) *{\(.*\)}/\1/p' $(TECH))" \
                 -r $(1) > $(4) 2>&1 || (tail -20 $(4); exit 1)
 
+# run_extract SCRIPT,LOG: the router's own extraction reads 20% more
+# capacitance than sign-off's and no cut resistance (run 013), so routed
+# stages are extracted by OpenROAD's, as sign-off extracts them
+EXTRACT_TOOL  := openroad
+run_extract   = $(TOOL_TIMEOUT) $(EXTRACT_TOOL) -threads 1 -no_splash -no_init -exit $(1) > $(2) 2>&1 \
+                || (tail -20 $(2); exit 1)
+
 # run_picture SCRIPT,LOG
 run_picture   = QT_QPA_PLATFORM=offscreen $(TOOL_TIMEOUT) $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
                 || (tail -20 $(2); exit 1)
