@@ -23,14 +23,14 @@ CLOCKED    := $(BUILD)/cts/$(DESIGN_NAME).odb
 GROUTED    := $(BUILD)/groute/$(DESIGN_NAME).odb
 ROUTED     := $(BUILD)/route/$(DESIGN_NAME).odb
 ECOED      := $(BUILD)/eco/$(DESIGN_NAME).odb
+ECOED2     := $(BUILD)/eco2/$(DESIGN_NAME).odb
 FINAL      := $(BUILD)/final/$(DESIGN_NAME).odb
 GDS        := $(BUILD)/final/$(DESIGN_NAME).gds
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-ROUTE_TIMING := $(BUILD)/signoff/route_timing/report.json
 
 export TECH_VIEWS := $(abspath $(TECH))
 
-.PHONY: all setup synth counts outline floorplan place cts groute route eco gds final ir image check equiv \
+.PHONY: all setup synth counts outline floorplan place cts groute route eco eco2 gds final ir image check equiv \
         timing signoff views clean
 .DELETE_ON_ERROR:
 
@@ -132,36 +132,58 @@ $(ROUTED): $(GROUTED) flow/route.tcl flow/clocked.tcl $(FLOW_COMMON)
 	cat $(BUILD)/route/summary.txt $(BUILD)/route/corners.txt
 
 # --------------------------------------------------------------------------
-# ECO: one repair round against the sign-off extraction of the routed block
+# Extraction and timing of each routed stage: the extractor and the cut
+# resistances that sign-off uses, read before the constraints
 # --------------------------------------------------------------------------
-# A failing slack is what the round is for, so only a missing report stops it
-$(ROUTE_TIMING): $(ROUTED) $(SIGNOFF_CONFIG) $(SDC_ALL)
-	$(call run_signoff,$(SIGNOFF_CONFIG),-D stage=route --only slack$(comma)electrical,$(BUILD)/signoff/route_timing) || true
-	test -f $@
+$(BUILD)/%/$(DESIGN_NAME).spef: $(BUILD)/%/$(DESIGN_NAME).odb flow/extract.tcl
+	STAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def SPEF=$@ \
+	  $(call run_extract,flow/extract.tcl,$(LOGS)/extract_$*.log)
 
+$(BUILD)/%/timing/corners.txt: $(BUILD)/%/$(DESIGN_NAME).odb $(BUILD)/%/$(DESIGN_NAME).spef flow/timing.tcl flow/clocked.tcl $(FLOW_COMMON)
+	STAGE_DB=$(BUILD)/$*/$(DESIGN_NAME).odb SPEF=$(BUILD)/$*/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
+	  STAGE_DIR=$(BUILD)/$*/timing ENDPOINTS=$(ENDPOINTS) \
+	  $(call run_layout,flow/timing.tcl,$(LOGS)/timing_$*.log)
+	cat $@
+
+# ENDPOINTS names a file of ends whose paths timing.tcl writes out
+ENDPOINTS ?=
+
+# --------------------------------------------------------------------------
+# ECO: repair rounds on the routed block against its extraction.  The
+# second round repairs only what the first left under the floor.
+# --------------------------------------------------------------------------
 eco: $(ECOED)
 
-$(ECOED): $(ROUTED) $(ROUTE_TIMING) flow/eco.tcl flow/clocked.tcl $(FLOW_COMMON)
+$(ECOED): $(ROUTED) $(BUILD)/route/$(DESIGN_NAME).spef $(BUILD)/route/timing/corners.txt flow/eco.tcl flow/clocked.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
-	ROUTED_DB=$(ROUTED) ECO_SPEF_DIR=$(BUILD)/signoff/route_timing/parasitics SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/eco \
+	ROUTED_DB=$(ROUTED) ECO_SPEF=$(BUILD)/route/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/eco \
 	  $(call run_route,flow/eco.tcl,$(LOGS)/eco.log)
 	python3 scripts/check_no_slvt.py $(BUILD)/eco/$(DESIGN_NAME).def
-	cat $(BUILD)/eco/corners_before.txt $(BUILD)/eco/corners.txt
+	cat $(BUILD)/eco/corners_before.txt
+
+eco2: $(ECOED2)
+
+$(ECOED2): $(ECOED) $(BUILD)/eco/$(DESIGN_NAME).spef $(BUILD)/eco/timing/corners.txt flow/eco.tcl flow/clocked.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	ROUTED_DB=$(ECOED) ECO_SPEF=$(BUILD)/eco/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/eco2 \
+	  $(call run_route,flow/eco.tcl,$(LOGS)/eco2.log)
+	python3 scripts/check_no_slvt.py $(BUILD)/eco2/$(DESIGN_NAME).def
+	cat $(BUILD)/eco2/corners_before.txt
 
 # --------------------------------------------------------------------------
 # Final database, DEF, netlist, GDS and picture
 # --------------------------------------------------------------------------
 final: $(FINAL)
 
-$(FINAL): $(ECOED) flow/final.tcl flow/clocked.tcl $(FLOW_COMMON)
+$(FINAL): $(ECOED2) flow/final.tcl flow/clocked.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
-	STAGE_DB=$(ECOED) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/final \
+	STAGE_DB=$(ECOED2) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/final \
 	  $(call run_layout,flow/final.tcl,$(LOGS)/final.log)
 	python3 scripts/check_no_slvt.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).v
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
 
-gds: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
+gds: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.txt
 
 $(GDS): $(FINAL) flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$(BUILD)/final/$(DESIGN_NAME).def,$@,$(LOGS)/gds.log)
@@ -186,10 +208,10 @@ TARGET_PORT_DISTANCE := 94
 # which later runs are held to
 SIGNOFF_RECORD ?=
 
-signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png
+signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.txt
 	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_RECORD),$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
 	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/cts/$(DESIGN_NAME).v $(BUILD)/groute/$(DESIGN_NAME).v \
-	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).v \
+	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/eco2/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).v \
 	  $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/layout/final.v
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
@@ -234,10 +256,9 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(FINAL) flow/views.tcl flow/abstract_tracks.py scr
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) --lef $@
 
-$(VIEWS)/$(DESIGN_NAME).spef: $(FINAL) flow/views.tcl
-	@mkdir -p $(LOGS) $(VIEWS)
-	VIEW=spef VIEW_FILE=$@ FINAL_DB=$(FINAL) \
-	  $(call run_layout,flow/views.tcl,$(LOGS)/views_spef.log)
+$(VIEWS)/$(DESIGN_NAME).spef: $(BUILD)/final/$(DESIGN_NAME).spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
 	VIEW=lib CORNER=$* VIEW_FILE=$@ FINAL_DB=$(FINAL) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
@@ -285,7 +306,7 @@ $(BUILD)/equiv/place/report.json: $(PLACED) $(EQUIV_PLACED_JOB) $(EQUIV_DROP_POR
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route \
-	  $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(LOGS)
+	  $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/equiv $(LOGS)
 
 # --------------------------------------------------------------------------
 # Tests: the model, the project's own checks, sign-off's function checks,

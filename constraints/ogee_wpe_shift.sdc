@@ -20,9 +20,10 @@ source $sdc_dir/clocks.sdc
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Shift mode: every scan flop takes its scan input, and both resets are
-# driven straight from their pins through the bypass.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode: both resets are driven straight from their pins through the
+# bypass.  The scan enable is left free, so that it is timed as an input
+# into every SE and TE pin together with the shift paths and the capture
+# cycle that follows a shift.
 set_case_analysis 1 [get_ports test_mode]
 
 source $sdc_dir/environment.sdc

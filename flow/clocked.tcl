@@ -7,21 +7,21 @@ source [file dirname [info script]]/common.tcl
 # --------------------------------------------------------------------------
 # Timing
 # --------------------------------------------------------------------------
-# As in placement: scan enable free, its own paths untimed
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
-
 # Port budgets count from the mean arrival at the registers once the tree
-# stands, so the constraints are read with clock_tree_built set.
-proc load_clocked_stage {odb sdc} {
+# stands, so the constraints are read with clock_tree_built set, and after
+# the parasitics where a stage has them, as sign-off reads them.
+proc load_clocked_stage {odb sdc {spef ""}} {
   load_stage $odb {SS FF}
+  if {$spef ne ""} {
+    foreach corner {SS FF} {
+      read_spef -corner $corner $spef
+    }
+  }
   set ::clock_tree_built 1
   setup_timing $sdc
   setup_layers
   set_propagated_clock [all_clocks]
-  free_scan_enable
+  time_scan_enable
   mark_cells
 }
 

@@ -63,6 +63,20 @@ proc setup_timing {sdc} {
   set_hold_only $tech(hold_cells)
 }
 
+# The scan enable is left free in layout, so that the shift paths from each
+# flop to the next get their hold repair and the enable gets a buffer tree
+# with its own hold repaired at every SE and TE pin.  It switches only in
+# test, where both clocks run at 100 MHz and sign-off times it in shift mode
+# without exception.  The layout stages run on the functional constraints,
+# so its setup is bounded by the shift mode's time instead of the core
+# period (config.mk: SCAN_ENABLE_CYCLES), and its hold stays on the launch
+# edge as in shift mode.
+proc time_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set period [get_property [get_clocks clk_core] period]
+  set_max_delay [expr {$::env(SCAN_ENABLE_CYCLES) * $period}] -from [get_ports scan_en]
+}
+
 # Routing layers need the tracks, so this follows the floorplan
 proc setup_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -36,12 +36,19 @@ export SUPPLY_PIN_LAYER      := M9
 export SCAN_CHAINS_CORE      := 7
 export SCAN_CHAINS_AHB       := 1
 
+# Setup bound of the scan enable in core periods: shift mode allows it 7 ns
+# (10 ns less its 30% input budget); six periods less the functional budget
+# give 6.7 ns
+export SCAN_ENABLE_CYCLES    := 6
+
 # --------------------------------------------------------------------------
 # Placement and repair
 # --------------------------------------------------------------------------
 export PLACE_DENSITY         := 0.60
 export SETUP_MARGIN          := 0
 export HOLD_MARGIN           := 15
+# An ECO round repairs hold when it is under this on extracted wires
+export ECO_HOLD_FLOOR        := 10
 
 # --------------------------------------------------------------------------
 # Clock trees (ps)

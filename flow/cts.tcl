@@ -6,7 +6,7 @@ source [file dirname [info script]]/clocked.tcl
 load_stage $::env(PLACED_DB) {SS FF}
 setup_timing $::env(SDC)
 setup_layers
-free_scan_enable
+time_scan_enable
 mark_cells
 
 # --------------------------------------------------------------------------
@@ -154,11 +154,13 @@ detailed_placement
 # --------------------------------------------------------------------------
 # Constraints again, with the tree built
 # --------------------------------------------------------------------------
-# Port budgets now count from the mean arrival at the registers
+# Port budgets now count from the mean arrival at the registers, estimated
+# with the tree in place before the constraints are read
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-free_scan_enable
+time_scan_enable
 estimate_parasitics -placement
 report_clock_skew
 

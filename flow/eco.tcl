@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source [file dirname [info script]]/clocked.tcl
-load_clocked_stage $::env(ROUTED_DB) $::env(SDC)
+load_clocked_stage $::env(ROUTED_DB) $::env(SDC) $::env(ECO_SPEF)
 set_thread_count $::env(ROUTE_THREADS)
 file mkdir $::env(STAGE_DIR)
 
@@ -54,20 +54,12 @@ proc buffer_inputs {bterms cell} {
 }
 
 # --------------------------------------------------------------------------
-# Parasitics of the sign-off extraction
+# Repair needed
 # --------------------------------------------------------------------------
-# The kit has one set of extraction rules, so one SPEF serves both corners
-# unless each has its own.
-set spefs [glob -nocomplain $::env(ECO_SPEF_DIR)/*.spef]
-if {![llength $spefs]} {
-  error "eco: no SPEF in $::env(ECO_SPEF_DIR)"
-}
-foreach corner {SS FF} {
-  set own [lsearch -inline -glob $spefs */$corner.spef]
-  set spef [expr {$own ne "" ? $own : [lindex $spefs 0]}]
-  read_spef -corner $corner $spef
-  puts "eco: $corner parasitics from $spef"
-}
+# The parasitics are those of the stage's own extraction (extract.tcl), read
+# before the constraints so that each port budget counts from the register
+# at the mean of the extracted clock arrivals, as in sign-off.
+#
 # Shift mode times each reset pin's hold into its synchronizer's first
 # stage, which the functional constraints leave out; the same check is
 # taken back here so that the round repairs it too.
@@ -77,7 +69,7 @@ report_corners $::env(STAGE_DIR)
 file rename -force $::env(STAGE_DIR)/corners.txt $::env(STAGE_DIR)/corners_before.txt
 
 set setup_ok [expr {[worst_slack -max] >= $::env(SETUP_MARGIN)}]
-set hold_ok  [expr {[worst_slack -min] >= 0}]
+set hold_ok  [expr {[worst_slack -min] >= $::env(ECO_HOLD_FLOOR)}]
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 set limits_ok [expr {![regexp {VIOLATED} $limits]}]
 
@@ -159,9 +151,6 @@ if {$setup_ok && $hold_ok && $limits_ok && ![llength $bare]} {
 # --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
-# The database goes out before extraction, which drops the router's patches
+# Timing on the new wires follows in a stage of its own (timing.tcl)
 save_stage $::env(STAGE_DIR)
-extract_parasitics -ext_model_file $tech(rcx_rules)
 report_stage $::env(STAGE_DIR)
-report_corners $::env(STAGE_DIR)
-report_tree $::env(STAGE_DIR)

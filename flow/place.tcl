@@ -7,11 +7,7 @@ load_stage $::env(FLOORPLAN_DB) SS
 setup_timing $::env(SDC)
 setup_layers
 
-# The scan enable is left free in layout, so that it gets a buffer tree and
-# the shift paths from each flop to the next get their hold repair.  Its
-# own paths are left untimed: it is quasi-static in both modes.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable
 
 # --------------------------------------------------------------------------
 # First placement, for the chain order

@@ -29,9 +29,6 @@ check_placement
 # --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
-# The database goes out before extraction, which drops the router's patches
+# Timing on extracted wires follows in a stage of its own (timing.tcl)
 save_stage $::env(STAGE_DIR)
-extract_parasitics -ext_model_file $tech(rcx_rules)
 report_stage $::env(STAGE_DIR)
-report_corners $::env(STAGE_DIR)
-report_tree $::env(STAGE_DIR)

@@ -1,9 +1,9 @@
 # ==========================================================================
 # views.tcl : hand-off views of the routed block, one view a session
 # ==========================================================================
-# VIEW picks the view: lef (abstract), spef (extracted parasitics), lib (a
-# timing model at CORNER) or sdc (the constraints of MODE with the clock
-# tree built).  Each timing model is written in a session that holds its
+# VIEW picks the view: lef (abstract), lib (a timing model at CORNER) or
+# sdc (the constraints of MODE with the clock tree built).  The SPEF is the
+# final stage's extraction (extract.tcl).  Each timing model is written in a session that holds its
 # own corner alone, since with several corners loaded a fast model takes
 # slow clock-to-output delays and hides hold misses at the top.
 
@@ -29,11 +29,6 @@ switch $view {
     # Each used layer is blocked over the whole block; the reserved M7
     # tracks are opened afterwards by flow/abstract_tracks.py
     write_abstract_lef -bloat_occupied_layers $out
-  }
-  spef {
-    load_stage $::env(FINAL_DB) {TT}
-    extract_parasitics -ext_model_file $tech(rcx_rules)
-    write_spef $out
   }
   lib {
     set corner $::env(CORNER)
