@@ -329,6 +329,8 @@ script-test:
 	! python3 scripts/check_no_slvt.py tests/cases/missing_netlist.v
 	python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_open.lef
 	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_blocked.lef
+	python3 scripts/lane_figures.py 16:tests/cases/lane_figure.log
+	! python3 scripts/lane_figures.py 16:tests/cases/lane_figure_bad.log
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -376,3 +378,59 @@ xprop: design.json $(RTL) tb/xprop_tb.sv $(MACRO_MODELS)
 	$(call run_simulation,$(XPROP_DIR)/files.f,,xprop_tb,$(SIM_SEED),$(XPROP_DIR)/run.log)
 	grep "^xprop:" $(XPROP_DIR)/run.log
 	grep -q "^xprop: pass" $(XPROP_DIR)/run.log
+
+# --------------------------------------------------------------------------
+# Testbench at other moment lane counts: every case of design.json at each
+# count, then the strip figure of each workload run
+# --------------------------------------------------------------------------
+LANES_DIR    := $(BUILD)/lanes
+LANE_COUNTS  ?= 8 16 32
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_CASES  := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_LIMIT  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')
+CORE_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANE_THREADS ?= 3
+
+.PHONY: lanes
+.PRECIOUS: $(LANES_DIR)/%/obj/bench $(LANES_DIR)/%/ogee_wpe.sv
+
+lanes: $(foreach count,$(LANE_COUNTS),$(LANES_DIR)/$(count)/cases.txt) scripts/lane_figures.py
+	@for count in $(LANE_COUNTS); do awk -v lanes=$$count '{printf "%2s lanes  %s\n", lanes, $$0}' \
+	  $(LANES_DIR)/$$count/cases.txt; done
+	python3 scripts/lane_figures.py $(foreach count,$(LANE_COUNTS),$(count):$(LANES_DIR)/$(count)/workload.log)
+	! grep -qv " pass$$" $(foreach count,$(LANE_COUNTS),$(LANES_DIR)/$(count)/cases.txt)
+
+# The testbench must not set the design's parameters, and the simulator sets
+# only those of the testbench, so each count builds from a copy of the top
+# level with another default.
+$(LANES_DIR)/%/ogee_wpe.sv: rtl/ogee_wpe.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int MOMENT_LANES = \)8$$/\1$*/' $< > $@
+	grep -q "^  parameter int MOMENT_LANES = $*$$" $@
+
+$(LANES_DIR)/%/obj/bench: $(LANES_DIR)/%/ogee_wpe.sv design.json $(RTL) $(BENCH_FILES) $(MACRO_MODELS) tb/icg_model.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(LANE_THREADS) \
+	  --top-module ogee_wpe_tb --Mdir $(LANES_DIR)/$*/obj -o bench -Irtl tb/icg_model.sv $(MACRO_MODELS) \
+	  $(filter-out rtl/ogee_wpe.sv,$(RTL)) $< $(BENCH_FILES) > $(LANES_DIR)/$*/build.log 2>&1 \
+	  || (tail -20 $(LANES_DIR)/$*/build.log; exit 1)
+
+# A case passes on its BENCH PASS line and a clean exit within the limit
+$(LANES_DIR)/%/cases.txt: $(LANES_DIR)/%/obj/bench $(wildcard tests/cases/*.scn tests/cases/*.exp)
+	@rm -f $@.part
+	for name in $(BENCH_CASES); do \
+	  log=$(LANES_DIR)/$*/$$name.log; \
+	  timeout $(BENCH_LIMIT) $< +verilator+seed+1 +case=$$name +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	    result=pass; \
+	  elif grep -q "^BENCH FAIL" $$log; then \
+	    result="fail, exit $$status, $$(grep -m1 "^BENCH FAIL" $$log)"; \
+	  elif grep -q "^BENCH PASS" $$log; then \
+	    result="fail, exit $$status"; \
+	  else \
+	    result="fail, exit $$status, no pass line"; \
+	  fi; \
+	  printf '%-12s %s\n' $$name "$$result" >> $@.part; \
+	done
+	mv $@.part $@
