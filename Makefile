@@ -93,6 +93,8 @@ $(PLACED): $(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	  > $(BUILD)/place/check.txt || (grep -v '^pass' $(BUILD)/place/check.txt; exit 1)
 	cat $(BUILD)/place/summary.txt
 
+$(BUILD)/place/$(DESIGN_NAME).v: $(PLACED)
+
 # --------------------------------------------------------------------------
 # Clock trees and repair at both corners
 # --------------------------------------------------------------------------
@@ -197,6 +199,20 @@ $(BUILD)/final/$(DESIGN_NAME).png: $(FINAL) flow/image.tcl
 # --------------------------------------------------------------------------
 timing: $(FINAL)
 	$(call run_signoff,$(SIGNOFF_CONFIG),--only slack$(comma)electrical,$(BUILD)/signoff/timing)
+
+# The flow's final timing against sign-off's on the worst 20 hold ends at FF
+# and setup ends at SS of the whole run; CORRELATE_RUN names another run
+CORRELATE_RUN   ?= $(BUILD)/signoff/full
+CORRELATE_LIMIT ?= 3
+
+.PHONY: correlate
+correlate: $(FINAL) $(BUILD)/final/$(DESIGN_NAME).spef flow/timing.tcl scripts/correlate_timing.py
+	@mkdir -p $(BUILD)/final/correlation
+	python3 scripts/correlate_timing.py ends --signoff $(CORRELATE_RUN) --out $(BUILD)/final/correlation/ends.txt
+	STAGE_DB=$(FINAL) SPEF=$(BUILD)/final/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/final/correlation \
+	  ENDPOINTS=$(BUILD)/final/correlation/ends.txt $(call run_layout,flow/timing.tcl,$(LOGS)/correlate.log)
+	python3 scripts/correlate_timing.py table --signoff $(CORRELATE_RUN) --ends $(BUILD)/final/correlation/ends.tsv \
+	  --spef final=$(BUILD)/final/$(DESIGN_NAME).spef --limit $(CORRELATE_LIMIT) | tee $(BUILD)/final/correlation/table.rst
 
 # Targets beyond sign-off: skew and insertion delay (ps), boundary registers
 # within a third of the core width of their pins (um)
@@ -317,7 +333,13 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 
 .PHONY: test model-test script-test function early
 
-test: model-test script-test xprop function place check scan-sim equiv early
+# The function checks and the four-state run go beside synthesis and
+# placement; the four checks of the placed design then go side by side.
+TEST_JOBS ?= 3
+
+test:
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop function place
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-sim equiv early
 
 model-test:
 	python3 -m unittest discover -s model
@@ -329,6 +351,9 @@ script-test:
 	! python3 scripts/check_no_slvt.py tests/cases/missing_netlist.v
 	python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_open.lef
 	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_blocked.lef
+	python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends.tsv --limit 3
+	! python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends_bad.tsv --limit 3
+	! python3 scripts/drc_coverage.py tests/cases/correlation --die 10 10
 	python3 scripts/lane_figures.py 16:tests/cases/lane_figure.log
 	! python3 scripts/lane_figures.py 16:tests/cases/lane_figure_bad.log
 

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# drc_coverage.py : die windows checked by sign-off's DRC draws
+# ==========================================================================
+"""Counts the 10 um windows of the die that sign-off's DRC deck has run on.
+
+Each draw leaves one clipped GDS a window (drc/window*.gds), which holds
+the window and whatever crosses its edge.  A window is the one of its
+neighbourhood that holds the most small shapes.
+"""
+
+import argparse
+import glob
+import math
+import os
+import sys
+from collections import Counter
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+SMALL_UM = 2.0
+REACH_UM = 16.0
+
+
+def fail(message):
+    print(f"drc_coverage: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def window_of(path, pitch_x, pitch_y):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    small = int(round(SMALL_UM / layout.dbu))
+    regions = []
+    guesses = []
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        region = region.with_bbox_width(0, small).with_bbox_height(0, small)
+        if region.is_empty():
+            continue
+        regions.append(region)
+        box = region.bbox().to_dtype(layout.dbu)
+        if box.width() < REACH_UM and box.height() < REACH_UM:
+            guesses.append((int(box.center().x // pitch_x), int(box.center().y // pitch_y)))
+    if not guesses:
+        fail(f"no window found in {path}")
+
+    # Cells across the window's edge are kept whole, so the guess can be a
+    # neighbour; the window is the one that holds the most small shapes.
+    column, row = Counter(guesses).most_common(1)[0][0]
+    best = None
+    for near_column in (column - 1, column, column + 1):
+        for near_row in (row - 1, row, row + 1):
+            box = db.DBox(near_column * pitch_x, near_row * pitch_y,
+                          (near_column + 1) * pitch_x, (near_row + 1) * pitch_y)
+            area = db.Region(box.to_itype(layout.dbu))
+            count = sum(region.inside(area).count() for region in regions)
+            if best is None or count > best[0]:
+                best = (count, (near_column, near_row))
+    return best[1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="sign-off output folders with a drc/ folder")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--map", action="store_true", help="print the windows, top row first")
+    args = parser.parse_args()
+
+    columns = math.ceil(args.die[0] / WINDOW_UM)
+    rows = math.ceil(args.die[1] / WINDOW_UM)
+    pitch_x = args.die[0] / columns
+    pitch_y = args.die[1] / rows
+    total = columns * rows
+
+    covered = set()
+    for run in args.runs:
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            fail(f"no window in {run}/drc")
+        drawn = {window_of(path, pitch_x, pitch_y) for path in files}
+        if len(drawn) != len(files):
+            fail(f"{run}: {len(files)} windows placed on {len(drawn)} places")
+        covered |= drawn
+        print(f"{run}: {len(files)} windows, {len(covered)} of {total} checked so far")
+
+    if args.map:
+        for row in range(rows - 1, -1, -1):
+            print("".join("#" if (column, row) in covered else "." for column in range(columns)))
+    print(f"coverage: {len(covered)} of {total} windows")
+
+
+if __name__ == "__main__":
+    main()
