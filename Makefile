@@ -185,10 +185,14 @@ $(FINAL): $(ECOED2) flow/final.tcl flow/clocked.tcl $(FLOW_COMMON)
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
 
-gds: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.txt
+gds: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/$(DESIGN_NAME)_floorplan.png $(BUILD)/final/timing/corners.txt
 
 $(GDS): $(FINAL) flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$(BUILD)/final/$(DESIGN_NAME).def,$@,$(LOGS)/gds.log)
+
+# Units coloured, macros named and ports on their edges, for the README
+$(BUILD)/final/$(DESIGN_NAME)_floorplan.png: $(FINAL) flow/picture.py
+	python3 flow/picture.py $(BUILD)/final/$(DESIGN_NAME).def $@ --lef $(TECH_LEFS) --width 1000
 
 $(BUILD)/final/$(DESIGN_NAME).png: $(FINAL) flow/image.tcl
 	IMAGE_DEF=$(BUILD)/final/$(DESIGN_NAME).def IMAGE_PNG=$@ \
