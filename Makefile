@@ -252,11 +252,33 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_FILES   := $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).lef \
                 $(VIEWS)/$(DESIGN_NAME).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
-                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) \
+                $(VIEWS)/setup_tech.py $(VIEWS)/pin_order.cfg
+VIEW_CHECKS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/parent/$(corner).tsv)
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_CHECKS)
 	ls -l $(VIEW_FILES)
+	for corner in $(VIEW_CORNERS); do echo "$$corner"; cat $(VIEWS)/parent/$$corner.tsv; done
+
+$(VIEWS)/setup_tech.py: flow/setup_tech.py
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pin_order.cfg: flow/pin_order.cfg
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Each timing model and the abstract, read back in a parent netlist that
+# holds one instance of the block, timed on the block's constraints
+$(VIEWS)/parent/$(DESIGN_NAME)_parent.v: $(VIEWS)/$(DESIGN_NAME).lef scripts/parent_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/parent_netlist.py $< --block $(DESIGN_NAME) --parent $(DESIGN_NAME)_parent -o $@
+
+$(VIEWS)/parent/%.tsv: $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/parent/$(DESIGN_NAME)_parent.v \
+                       flow/parent.tcl $(SDC_ALL)
+	CORNER=$* VIEWS_DIR=$(VIEWS) PARENT_NETLIST=$(VIEWS)/parent/$(DESIGN_NAME)_parent.v SDC=$(SDC_FUNC) OUT=$@ \
+	  $(call run_layout,flow/parent.tcl,$(LOGS)/views_parent_$*.log)
 
 $(VIEWS)/$(DESIGN_NAME).gds: $(GDS)
 	@mkdir -p $(VIEWS)
@@ -284,9 +306,15 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.
 	VIEW=lib CORNER=$* VIEW_FILE=$@ FINAL_DB=$(FINAL) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_lib_$*.log)
 
-$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
+# The hand-off constraints must stand alone: no file sourced or named, every
+# port with both delays, each mode's clocks and held ports
+VIEW_SDC_func  := --clock clk_core=1176 --clock clk_ahb=2500 --case scan_en=0 --case test_mode=0
+VIEW_SDC_shift := --clock clk_core=10000 --clock clk_ahb=10000 --case test_mode=1
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl scripts/check_sdc_view.py $(SDC_ALL)
 	VIEW=sdc VIEW_FILE=$@ FINAL_DB=$(FINAL) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=constraints/$(DESIGN_NAME)_$*.sdc \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_sdc_$*.log)
+	python3 scripts/check_sdc_view.py $@ --netlist $(BUILD)/final/$(DESIGN_NAME).v --top $(DESIGN_NAME) $(VIEW_SDC_$*)
 
 # Static drop at the typical corner, on the placed design with its trees
 ir: $(BUILD)/cts/ir.txt
@@ -358,6 +386,10 @@ script-test:
 	python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends.tsv --limit 3
 	! python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends_bad.tsv --limit 3
 	! python3 scripts/drc_coverage.py tests/cases/correlation --die 10 10
+	python3 scripts/check_sdc_view.py tests/cases/sdc_view_good.sdc --netlist tests/cases/sdc_view_ports.v \
+	  --top sdc_view_top --clock clk_core=1176 --case scan_en=0
+	! python3 scripts/check_sdc_view.py tests/cases/sdc_view_bad.sdc --netlist tests/cases/sdc_view_ports.v \
+	  --top sdc_view_top --clock clk_core=1176 --case scan_en=0
 	python3 scripts/lane_figures.py 16:tests/cases/lane_figure.log
 	! python3 scripts/lane_figures.py 16:tests/cases/lane_figure_bad.log
 

@@ -13,12 +13,14 @@ set view $::env(VIEW)
 set out  $::env(VIEW_FILE)
 file mkdir [file dirname $out]
 
-# The constraints as the integration reads them: the tree is built, and no
-# port has the driving cell that the block's own runs assume, since that
-# cell's delay would count into every arc of the model.
-proc read_view_constraints {sdc} {
+# The constraints as the integration reads them, with the tree built.  A
+# timing model is written without the driving cell that the block's own runs
+# assume at its ports, since that cell's delay would count into every arc.
+proc read_view_constraints {sdc {driving_cell 1}} {
   set ::clock_tree_built 1
-  set ::sdc_no_driving_cell 1
+  if {!$driving_cell} {
+    set ::sdc_no_driving_cell 1
+  }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
@@ -34,7 +36,7 @@ switch $view {
     set corner $::env(CORNER)
     load_stage $::env(FINAL_DB) [list $corner]
     read_spef $::env(SPEF)
-    read_view_constraints $::env(SDC)
+    read_view_constraints $::env(SDC) 0
     write_timing_model -library_name ${design}_$corner -cell_name $design $out
   }
   sdc {
