@@ -88,7 +88,8 @@ tool-check:
 comma := ,
 
 # run_signoff CONFIG,OPTIONS,OUT: one whole run at a time, it takes up to 36 GB
-run_signoff = signoff run $(1) -j $(THREADS) $(2) --out $(3)
+SIGNOFF_JOBS ?= $(THREADS)
+run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(2) --out $(3)
 
 # --------------------------------------------------------------------------
 # Simulation
