@@ -24,13 +24,14 @@ GROUTED    := $(BUILD)/groute/$(DESIGN_NAME).odb
 ROUTED     := $(BUILD)/route/$(DESIGN_NAME).odb
 ECOED      := $(BUILD)/eco/$(DESIGN_NAME).odb
 ECOED2     := $(BUILD)/eco2/$(DESIGN_NAME).odb
+ECOED3     := $(BUILD)/eco3/$(DESIGN_NAME).odb
 FINAL      := $(BUILD)/final/$(DESIGN_NAME).odb
 GDS        := $(BUILD)/final/$(DESIGN_NAME).gds
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 
 export TECH_VIEWS := $(abspath $(TECH))
 
-.PHONY: all setup synth counts outline floorplan place cts groute route eco eco2 gds final ir image check equiv \
+.PHONY: all setup synth counts outline floorplan place cts groute route eco eco2 eco3 gds final ir image check equiv \
         timing signoff views clean
 .DELETE_ON_ERROR:
 
@@ -151,8 +152,9 @@ $(BUILD)/%/timing/corners.txt: $(BUILD)/%/$(DESIGN_NAME).odb $(BUILD)/%/$(DESIGN
 ENDPOINTS ?=
 
 # --------------------------------------------------------------------------
-# ECO: repair rounds on the routed block against its extraction.  The
-# second round repairs only what the first left under the floor.
+# ECO: repair rounds on the routed block, each against the extraction of the
+# round before.  A round repairs only what is under the floor or over a
+# limit, and passes a clean block on unchanged.
 # --------------------------------------------------------------------------
 eco: $(ECOED)
 
@@ -172,14 +174,26 @@ $(ECOED2): $(ECOED) $(BUILD)/eco/$(DESIGN_NAME).spef $(BUILD)/eco/timing/corners
 	python3 scripts/check_no_slvt.py $(BUILD)/eco2/$(DESIGN_NAME).def
 	cat $(BUILD)/eco2/corners_before.txt
 
+# Buffers added for slew in one round can meet longer routes than their
+# estimate (run 013: a 363 ps slew after the second round), so a third
+# round repairs on the second's extraction
+eco3: $(ECOED3)
+
+$(ECOED3): $(ECOED2) $(BUILD)/eco2/$(DESIGN_NAME).spef $(BUILD)/eco2/timing/corners.txt flow/eco.tcl flow/clocked.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	ROUTED_DB=$(ECOED2) ECO_SPEF=$(BUILD)/eco2/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/eco3 \
+	  $(call run_route,flow/eco.tcl,$(LOGS)/eco3.log)
+	python3 scripts/check_no_slvt.py $(BUILD)/eco3/$(DESIGN_NAME).def
+	cat $(BUILD)/eco3/corners_before.txt
+
 # --------------------------------------------------------------------------
 # Final database, DEF, netlist, GDS and picture
 # --------------------------------------------------------------------------
 final: $(FINAL)
 
-$(FINAL): $(ECOED2) flow/final.tcl flow/clocked.tcl $(FLOW_COMMON)
+$(FINAL): $(ECOED3) flow/final.tcl flow/clocked.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
-	STAGE_DB=$(ECOED2) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/final \
+	STAGE_DB=$(ECOED3) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/final \
 	  $(call run_layout,flow/final.tcl,$(LOGS)/final.log)
 	python3 scripts/check_no_slvt.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/final/$(DESIGN_NAME).v
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
@@ -231,7 +245,8 @@ SIGNOFF_RECORD ?=
 signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.txt
 	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_RECORD),$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
 	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/cts/$(DESIGN_NAME).v $(BUILD)/groute/$(DESIGN_NAME).v \
-	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/eco2/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).v \
+	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/eco2/$(DESIGN_NAME).v $(BUILD)/eco3/$(DESIGN_NAME).v \
+	  $(BUILD)/final/$(DESIGN_NAME).v \
 	  $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/layout/final.v
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
@@ -354,7 +369,7 @@ $(BUILD)/equiv/place/report.json: $(PLACED) $(EQUIV_PLACED_JOB) $(EQUIV_DROP_POR
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route \
-	  $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/equiv $(LOGS)
+	  $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/equiv $(LOGS)
 
 # --------------------------------------------------------------------------
 # Tests: the model, the project's own checks, sign-off's function checks,
@@ -370,7 +385,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 TEST_JOBS ?= 3
 
 test:
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop function place
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim function place
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-sim equiv early
 
 model-test:
@@ -400,17 +415,20 @@ early: $(PLACED)
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early
 
 # --------------------------------------------------------------------------
-# Simulations beyond sign-off: scan shift through the placed netlist, and
-# unknown outputs of the RTL after reset
+# Simulations beyond sign-off: scan shift through the placed netlist,
+# unknown outputs of the RTL after reset, and the SRAM wrappers' read data
 # --------------------------------------------------------------------------
 SCAN_DIR     ?= $(BUILD)/scan
 SCAN_CHAINS  := $(shell expr $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_AHB))
 XPROP_DIR    := $(BUILD)/xprop
+SRAM_DIR     := $(BUILD)/sram
+SRAM_RTL     := $(filter rtl/wpe_sram_%,$(RTL))
+SRAM_BAD     := tests/cases/wpe_sram_256x64_unheld.sv
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard tb/models/*.sv)
 SIM_SEED     ?= 1
 
-.PHONY: scan-sim xprop
+.PHONY: scan-sim xprop sram-sim
 
 # The shift takes the netlist of the last placement as it stands and never
 # runs the layout, so that it can run beside the later stages; make signoff
@@ -439,6 +457,20 @@ xprop: design.json $(RTL) tb/xprop_tb.sv $(MACRO_MODELS)
 	$(call run_simulation,$(XPROP_DIR)/files.f,,xprop_tb,$(SIM_SEED),$(XPROP_DIR)/run.log)
 	grep "^xprop:" $(XPROP_DIR)/run.log
 	grep -q "^xprop: pass" $(XPROP_DIR)/run.log
+
+# The wrappers hold their read data between reads, which no port of the block
+# shows, so they are checked alone. A wrapper that reloads in every cycle must
+# fail the same run.
+sram-sim: $(SRAM_RTL) $(SRAM_BAD) tb/wpe_sram_tb.sv $(MACRO_MODELS)
+	@mkdir -p $(SRAM_DIR)
+	printf '%s\n' $(SRAM_RTL) $(MACRO_MODELS) tb/wpe_sram_tb.sv > $(SRAM_DIR)/files.f
+	$(call run_simulation,$(SRAM_DIR)/files.f,,wpe_sram_tb,$(SIM_SEED),$(SRAM_DIR)/run.log)
+	grep "^sram:" $(SRAM_DIR)/run.log
+	grep -q "^sram: pass" $(SRAM_DIR)/run.log
+	printf '%s\n' $(SRAM_BAD) $(filter-out rtl/wpe_sram_256x64.sv,$(SRAM_RTL)) $(MACRO_MODELS) \
+	  tb/wpe_sram_tb.sv > $(SRAM_DIR)/unheld.f
+	! $(call run_simulation,$(SRAM_DIR)/unheld.f,,wpe_sram_tb,$(SIM_SEED),$(SRAM_DIR)/unheld.log)
+	grep -q "sram: fail" $(SRAM_DIR)/unheld.log
 
 # --------------------------------------------------------------------------
 # Testbench at other moment lane counts: every case of design.json at each
@@ -476,12 +508,17 @@ $(LANES_DIR)/%/obj/bench: $(LANES_DIR)/%/ogee_wpe.sv design.json $(RTL) $(BENCH_
 	  $(filter-out rtl/ogee_wpe.sv,$(RTL)) $< $(BENCH_FILES) > $(LANES_DIR)/$*/build.log 2>&1 \
 	  || (tail -20 $(LANES_DIR)/$*/build.log; exit 1)
 
-# A case passes on its BENCH PASS line and a clean exit within the limit
+# A case passes on its BENCH PASS line and a clean exit within the limit. The
+# scenarios' exact cycle counts are those of the design's own lane count, and
+# are only printed at the others.
+DESIGN_LANES := $(shell sed -n 's/^  parameter int MOMENT_LANES = \([0-9]*\)$$/\1/p' rtl/ogee_wpe.sv)
+
 $(LANES_DIR)/%/cases.txt: $(LANES_DIR)/%/obj/bench $(wildcard tests/cases/*.scn tests/cases/*.exp)
 	@rm -f $@.part
 	for name in $(BENCH_CASES); do \
 	  log=$(LANES_DIR)/$*/$$name.log; \
-	  timeout $(BENCH_LIMIT) $< +verilator+seed+1 +case=$$name +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	  timeout $(BENCH_LIMIT) $< +verilator+seed+1 +case=$$name +period_ns=$(CORE_PERIOD) \
+	    $(if $(filter $(DESIGN_LANES),$*),,+exact_cycles=0) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
 	    result=pass; \

@@ -94,13 +94,19 @@ proc mark_cells {} {
   }
 }
 
-proc adopt_into_regions {{keep clkbuf_sram_*}} {
+proc adopt_into_regions {{keep {clkbuf_sram_*}}} {
   set adopted 0
   for {set round 0} {$round < 10} {incr round} {
     set changed 0
     foreach inst [[block] getInsts] {
       set master [$inst getMaster]
-      if {[dict exists $::marked_cells [$inst getName]] || [string match $keep [$inst getName]]
+      set kept 0
+      foreach pattern $keep {
+        if {[string match $pattern [$inst getName]]} {
+          set kept 1
+        }
+      }
+      if {[dict exists $::marked_cells [$inst getName]] || $kept
           || [$inst getRegion] ne "NULL" || [$master isBlock] || [$inst isFixed]
           || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
         continue

@@ -108,7 +108,10 @@ if {$setup_ok && $hold_ok && $limits_ok && ![llength $bare]} {
       lappend locked $inst
     }
   }
-  adopt_into_regions
+  # A buffer that repair puts on a long wire for its slew stays on that
+  # wire: moved to its far loads, it left the weak driver with the whole
+  # wire (run 013: 364 ps after every round)
+  adopt_into_regions {clkbuf_sram_* load_slew*}
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
