@@ -198,6 +198,15 @@ module ogee_wpe_tb;
   longint      vector_end_cycle [1:2][34];
   longint      last_first_vector_cycle = -1;
   longint      fit_cycles        = -1;
+  longint      strip_figure      = -1;
+
+  // Cycle counts of the last job that ended normally. The exact counts of
+  // the scenarios hold for the design's own parameters, so a build with other
+  // parameters runs with +exact_cycles=0 and only prints them.
+  bit          exact_cycles      = 1'b1;
+  bit          job_counts_known  = 1'b0;
+  logic [31:0] job_counted_cycles = '0;
+  logic [31:0] job_counted_strip  = '0;
 
   // Port activity statistics
   int          first_cycle_beats = 0;
@@ -1261,6 +1270,7 @@ module ogee_wpe_tb;
     job_record_seen = 1'b0;
     job_requests    = 0;
     job_stall_cycles = 0;
+    job_counts_known = 1'b0;
     exp_position    = exp_position + 1 + job_total;
     expected_requests.delete();
     expected_request_total = 0;
@@ -1466,6 +1476,9 @@ module ogee_wpe_tb;
     end
     if (irq_enable && !ahb_irq)
       fail("interrupt low with DONE set");
+    job_counts_known   = 1'b1;
+    job_counted_cycles = job_record_cycles;
+    job_counted_strip  = data;
     reg_write(REG_STATUS, STATUS_DONE);
     reg_expect(REG_STATUS, 32'h0, "STATUS after clearing DONE");
     ahb_idle(2);
@@ -1494,7 +1507,8 @@ module ogee_wpe_tb;
     weighted   = vector_end_cycle[2][strip] - vector_end_cycle[2][strip - 1];
     $display("unweighted pass %0d cycles, weighted pass %0d cycles, fit %0d cycles", unweighted,
              weighted, fit_cycles);
-    $display("FIGURE strip_cycles %0d", unweighted + weighted + fit_cycles);
+    strip_figure = unweighted + weighted + fit_cycles;
+    $display("FIGURE strip_cycles %0d", strip_figure);
     if (unweighted + weighted + fit_cycles > 75000)
       fail("strip takes more than 75,000 core cycles");
   endtask
@@ -1511,7 +1525,8 @@ module ogee_wpe_tb;
     for (int i = 0; i < line.len(); i++) begin
       if (line[i] == "#")
         break;
-      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+      // Carriage return by its code, since not every simulator reads "\r"
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == 8'h0D) begin
         if (word.len() > 0)
           words.push_back(word);
         word = "";
@@ -1575,6 +1590,23 @@ module ogee_wpe_tb;
         if (request_run_max < a)
           fail($sformatf("longest request run %0d, at least %0d expected", request_run_max, a));
       end
+      "expect_figure": begin
+        if (strip_figure < 0)
+          fail("exact figure given before the figure was taken");
+        if (!exact_cycles)
+          $display("note: strip figure %0d cycles not compared with %0d", strip_figure, a);
+        else if (strip_figure != a)
+          fail($sformatf("strip figure %0d cycles, exactly %0d expected", strip_figure, a));
+      end
+      "expect_cycles": begin
+        if (!job_counts_known)
+          fail("exact cycles given for a job that did not end normally");
+        if (!exact_cycles)
+          $display("note: job %0d cycles not compared", job_index);
+        else if (job_counted_cycles != 32'(a) || job_counted_strip != 32'(number(words, 3)))
+          fail($sformatf("job %0d took %0d cycles with a last strip pass of %0d, %0d and %0d expected",
+                         job_index, job_counted_cycles, job_counted_strip, a, number(words, 3)));
+      end
       default: fail({"unknown bench word: ", words[1]});
     endcase
   endtask
@@ -1589,11 +1621,14 @@ module ogee_wpe_tb;
     int          fd;
     longint      watchdog_cycles;
     logic [31:0] job_word;
+    int          exact_setting;
 
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
+    if ($value$plusargs("exact_cycles=%d", exact_setting))
+      exact_cycles = (exact_setting != 0);
     scenario_file = {case_dir, "/", case_name, ".scn"};
     expected_file = {case_dir, "/", case_name, ".exp"};
 
