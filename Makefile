@@ -132,7 +132,7 @@ $(ROUTED): $(GROUTED) flow/route.tcl flow/clocked.tcl $(FLOW_COMMON)
 	python3 scripts/check_no_slvt.py $(BUILD)/route/$(DESIGN_NAME).def
 	python3 scripts/check_reserved_tracks.py $(BUILD)/route/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
-	cat $(BUILD)/route/summary.txt $(BUILD)/route/corners.txt
+	cat $(BUILD)/route/summary.txt
 
 # --------------------------------------------------------------------------
 # Extraction and timing of each routed stage: the extractor and the cut
@@ -230,7 +230,9 @@ correlate: $(FINAL) $(BUILD)/final/$(DESIGN_NAME).spef flow/timing.tcl scripts/c
 	STAGE_DB=$(FINAL) SPEF=$(BUILD)/final/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/final/correlation \
 	  ENDPOINTS=$(BUILD)/final/correlation/ends.txt $(call run_layout,flow/timing.tcl,$(LOGS)/correlate.log)
 	python3 scripts/correlate_timing.py table --signoff $(CORRELATE_RUN) --ends $(BUILD)/final/correlation/ends.tsv \
-	  --spef final=$(BUILD)/final/$(DESIGN_NAME).spef --limit $(CORRELATE_LIMIT) | tee $(BUILD)/final/correlation/table.rst
+	  --spef final=$(BUILD)/final/$(DESIGN_NAME).spef --limit $(CORRELATE_LIMIT) > $(BUILD)/final/correlation/table.rst \
+	  || (cat $(BUILD)/final/correlation/table.rst; exit 1)
+	cat $(BUILD)/final/correlation/table.rst
 
 # Targets beyond sign-off: skew and insertion delay (ps), boundary registers
 # within a third of the core width of their pins (um)

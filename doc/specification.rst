@@ -393,7 +393,9 @@ the internal reset directly.
 All registers use a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. The two modes are ``func`` (both clocks at speed,
 ``scan_en`` and ``test_mode`` at 0) and ``shift`` (both clocks at 100 MHz,
-``scan_en`` and ``test_mode`` at 1). Every flop except the reset
+``test_mode`` at 1). In ``shift`` the scan enable is timed as an input with
+30% of the period, so that its tree into every SE and TE pin and the capture
+cycle after a shift are timed with the shift paths. Every flop except the reset
 synchronizers is a scan flop, in eight chains: seven on ``clk_core`` and one
 on ``clk_ahb``, balanced in length within each clock. Clock gates are ASAP7 ICG cells behind ``wpe_clock_gate``, for the fill
 lanes, search datapath, moments, fit and output, with the test enable on
