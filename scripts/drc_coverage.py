@@ -6,11 +6,12 @@
 
 Each draw leaves one clipped GDS a window (drc/window*.gds), which holds
 the window and whatever crosses its edge.  A window is the one of its
-neighbourhood that holds the most small shapes.
+neighbourhood that the most of those shapes touch.
 """
 
 import argparse
 import glob
+import json
 import math
 import os
 import sys
@@ -21,6 +22,7 @@ import klayout.db as db
 WINDOW_UM = 10.0
 SMALL_UM = 2.0
 REACH_UM = 16.0
+HALO_UM = 1.0
 
 
 def fail(message):
@@ -47,18 +49,21 @@ def window_of(path, pitch_x, pitch_y):
     if not guesses:
         fail(f"no window found in {path}")
 
-    # Cells across the window's edge are kept whole, so the guess can be a
-    # neighbour; the window is the one that holds the most small shapes.
+    # Shapes that touch a window are kept whole, so the guess can be a
+    # neighbour. Every shape touches its own window, and fewer touch any
+    # other, so the window is the one of the neighbourhood that the most
+    # shapes touch.
     column, row = Counter(guesses).most_common(1)[0][0]
+    halo = int(round(HALO_UM / layout.dbu))
     best = None
     for near_column in (column - 1, column, column + 1):
         for near_row in (row - 1, row, row + 1):
             box = db.DBox(near_column * pitch_x, near_row * pitch_y,
                           (near_column + 1) * pitch_x, (near_row + 1) * pitch_y)
-            area = db.Region(box.to_itype(layout.dbu))
-            count = sum(region.inside(area).count() for region in regions)
-            if best is None or count > best[0]:
-                best = (count, (near_column, near_row))
+            area = db.Region(box.to_itype(layout.dbu).enlarged(halo, halo))
+            apart = sum(region.not_interacting(area).count() for region in regions)
+            if best is None or apart < best[0]:
+                best = (apart, (near_column, near_row))
     return best[1]
 
 
@@ -77,6 +82,13 @@ def main():
 
     covered = set()
     for run in args.runs:
+        # Only a draw that ran to its end and passed counts
+        report = os.path.join(run, "report.json")
+        if not os.path.isfile(report):
+            fail(f"no {report}: the draw did not end")
+        status = json.load(open(report)).get("checks", {}).get("drc", {}).get("status")
+        if status != "pass":
+            fail(f"{run}: drc is {status}, not pass")
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             fail(f"no window in {run}/drc")
