@@ -10,82 +10,201 @@ Ogee-WPE integration notes
 1. Block
 ========
 
-``ogee_wpe`` is delivered as a hardened block with its GDS, a LEF abstract, a
-Liberty timing model for each corner, the final netlist, the constraints of
-both modes and the pin order. The die is 287.28 x 231.12 um (core 282.96 x
-226.80 um with a 2.16 um margin). The block uses M1 to M7 for signals and M8
-and M9 for power, and its supply pins VDD and VSS are on M9.
+``ogee_wpe`` is delivered as a hardened block of release 1.0 (commit
+``2a1cc69``, run 014). The die is 287.28 x 231.12 um, with the core 282.96 x
+226.80 um inside a 2.16 um margin. Signals use M1 to M7 and every third M7
+track is left free over the whole block. M8 and M9 carry the supplies, and the
+supply pins ``VDD`` and ``VSS`` are straps on M9. The block holds 77,807
+standard cells of RVT and LVT flavours and 22 SRAM macros.
 
 2. Hand-off views
 =================
 
-The table lists the hand-off views. ``make views`` builds them from the
-final database into ``build/views/`` (``flow/views.tcl``, one view a
-session); the pin order is the committed file.
+``make views`` builds the views from the final database into
+``build/views/``, after ``make signoff`` has built and judged it. The table
+lists them.
 
 =======================  =============================================================
 View                     Contents
 =======================  =============================================================
-``ogee_wpe.gds``         layout, macros as the kit's abstracts
-``ogee_wpe.lef``         abstract: pins, every used layer blocked, M7 open on the
-                         reserved tracks
-``ogee_wpe_SS.lib``      timing model at SS, 0.63 V, 100 C (also TT and FF)
-``ogee_wpe.v``           final netlist with scan
-``ogee_wpe.spef``        parasitics of the final layout (the kit has one RC set)
-``ogee_wpe_func.sdc``    constraints of the functional mode with the clock tree
-                         built, as written by the timer (also ``shift``)
-``pin_order.cfg``        pin order by edge (``flow/pin_order.cfg``)
+``ogee_wpe.gds``         layout, with the macros as the kit's abstracts
+``ogee_wpe.v``           final netlist with scan, no supply pins
+``ogee_wpe.lef``         abstract: pins on M4 and M5, supply pins on M9, every used
+                         layer blocked but M7 on the reserved tracks
+``ogee_wpe_SS.lib``      timing model at SS, 0.63 V, 100 C (``_TT`` 0.7 V, 25 C and
+                         ``_FF`` 0.77 V, 0 C alike)
+``ogee_wpe.spef``        parasitics of the final layout, as sign-off extracts them
+``ogee_wpe_func.sdc``    constraints of the functional mode with the tree built
+                         (``ogee_wpe_shift.sdc`` for scan shift)
+``setup_tech.py``        the set-up script that builds the technology views from
+                         the installed kit, RVT and LVT only
+``pin_order.cfg``        pin order along each edge
 =======================  =============================================================
 
-Each timing model is written in a session with only its own corner loaded,
-from the functional constraints without a driving cell on the input ports,
+Each timing model is written in a session that holds its own corner alone,
 because a model written with several corners loaded takes the slow
-clock-to-output at the fast corner and hides hold misses at the top, and a
-driving cell's delay would count into every arc. The models take the SPEF of
-the final layout, and their clock arcs include the block's own tree.
+clock-to-output at the fast corner and hides hold misses at the top. The
+models are written without a driving cell on the input ports, since that
+cell's delay would count into every arc. Their clock arcs include the block's
+own tree (insertion 356 ps at SS, run 014).
 
-The abstract is written with every used layer blocked over the block. On M7
-that one obstruction is then replaced by 1,496 strips that keep a wire's
-spacing (32 nm for a 32 nm wire) from each of the 1,497 reserved tracks
-(``flow/abstract_tracks.py``), and ``scripts/check_reserved_tracks.py
---lef`` holds the written abstract to the same tracks as the routed DEF.
+The written constraints stand alone: ``scripts/check_sdc_view.py`` holds each
+one to its mode's clocks and held ports, a minimum and a maximum delay on every
+port, uncertainty and derates, and no sourced file, procedure or variable. The
+port delays count from one of the block's own register clock pins, the one
+nearest the mean clock arrival at the registers.
 
-The written constraints name the block's internal register clock pins as the
-reference of the port delays (the mean arrival at the boundary registers).
-They are the block's own; the encoder top times the block through the
-Liberty models.
+``make views`` also reads the abstract and each model back in a parent netlist
+that holds one instance of ``ogee_wpe`` (``flow/parent.tcl``). In run 014 the
+abstract's 467 signal pins and each model's pins agreed, and the boundary was
+timed on the block's functional constraints with ideal parent clocks (section
+5).
 
 3. Pins and edges
 =================
 
-The pins are placed by their interface, as the table shows. The order within
-an edge is in ``flow/pin_order.cfg``.
+The pins are placed by interface, as the table shows. The order within each
+edge is in ``flow/pin_order.cfg``, west to east on the north and south edges
+and south to north on the east and west edges.
 
-==========  ===================================================================
-Edge        Pins
-==========  ===================================================================
-north       ``clk_core``, ``rst_core_n``, ``rc_req_*``, ``rc_rsp_*``
-south       ``res_*``
-west        ``clk_ahb``, ``rst_ahb_n``, ``ahb_*``
-east        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-==========  ===================================================================
+==========  ============================================================  ======
+Edge        Pins                                                          Layer
+==========  ============================================================  ======
+north       ``clk_core``, ``rst_core_n``, ``rc_req_*``, ``rc_rsp_*``      M5
+south       ``res_*``                                                     M5
+west        ``clk_ahb``, ``rst_ahb_n``, ``ahb_*``                         M4
+east        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``         M4
+==========  ============================================================  ======
 
-4. Clocks, resets and budgets
-=============================
+4. Clocks and resets
+====================
 
 ``clk_core`` (850 MHz) and ``clk_ahb`` (400 MHz) are asynchronous and must be
-kept in separate clock groups at the top. Each reset pin is synchronized in
-the block on both edges, so the clock of its domain must run for at least
-four cycles while the pin is low. The port budgets the block was closed
-against are 530 ps of outside delay on the cache ports, 470 ps on the result
-stream and 1.25 ns on AHB, counted from the mean clock arrival at the block's
-boundary registers. Hold at the inputs was closed against 0 ps of outside
-minimum delay from that same mean arrival; the cache return inputs keep the
-least, 1.3 ps at FF (run 012), so the top must not let ``rc_rsp_*`` change
-before that edge. In ``shift`` both clocks run at 100 MHz and the scan ports
-take 30% of the period.
+kept in separate clock groups at the top. Every crossing between them inside
+the block goes through its own synchronizers and handshakes.
 
-5. System requirements
+Each reset pin is synchronized on both edges inside the block, so its clock
+must run for at least four cycles while the pin is low, and every output
+changes on a clock edge. While a domain is in reset no port of that domain
+accepts a transfer. The table gives what each reset alone does at the ports
+(``doc/interface.rst``, sections 5 and 6).
+
+==============  =================================================================
+Reset           Outcome at the ports
+==============  =================================================================
+``rst_core_n``  ``rc_req_valid``, ``rc_rsp_ready`` and ``res_valid`` fall on the
+                edge the core enters reset. A running job ends and the AHB side
+                shows ABORTED. After the reset one flush request (tag 0) goes out
+                from the second cycle, beats still arriving are dropped, and a
+                beat offered in the first cycle is accepted and dropped. The AHB
+                registers keep their values.
+``rst_ahb_n``   The AHB slave drives ``ahb_hreadyout`` high with OKAY and ignores
+                transfers; the registers return to their defaults. A running job
+                finishes with the settings it captured and its job record still
+                leaves on the result stream, but the AHB side shows neither BUSY
+                nor DONE for it. An access in the first cycle after the reset is
+                served and reads the reset values.
+==============  =================================================================
+
+5. Port budgets
+===============
+
+The block was closed against the budgets in the table, as outside delay
+counted from the mean clock arrival at its boundary registers, with 35 ps of
+setup and 10 ps of hold uncertainty and 5% OCV. The top must keep each
+input's minimum outside delay at 0 ps or more from that same arrival. It is
+the hold budget of every input: the block has no margin of its own beyond the
+slack in the table. The table gives run 014's sign-off slack, the worst over
+each interface's inputs and outputs, at SS for setup and FF for hold; the scan
+row is shift mode at 100 MHz.
+
+================  =====  =======  ====================  ==================
+Interface         Edge   Budget   Setup at SS,          Hold at FF,
+                                  in / out (ps)         in / out (ps)
+================  =====  =======  ====================  ==================
+reference cache   north  530 ps   +129.7 / +238.3       +29.4 / +100.3
+result stream     south  470 ps   +261.6 / +414.1       +42.6 / +52.5
+AHB-Lite          west   1.25 ns  +632.4 / +915.8       +15.9 / +76.2
+scan, shift mode  east   3 ns     +6,525.3 / +6,359.9   +37.4 / +116.1
+================  =====  =======  ====================  ==================
+
+The table below gives the boundary as the parent read-back of run 014 sees
+it: each corner's model in a parent netlist, on the block's functional
+constraints without derates, with ideal clocks at the block's clock pins. These
+figures count from the block's pins rather than from its mean register
+arrival, so they are not the sign-off figures above. They show that every
+interface has its arcs in each model and keeps positive slack at each
+corner.
+
+The slack is in ps, the worst over each interface.
+
+===============  =========  ========  ========  ========  =======  =======  =======
+Interface        Direction  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+===============  =========  ========  ========  ========  =======  =======  =======
+reference cache  input      +205.3    +338.5    +408.2    +166.2   +113.1   +84.1
+reference cache  output     +323.6    +428.0    +485.5    +242.2   +162.4   +116.6
+result stream    input      +311.0    +429.2    +490.7    +193.4   +127.2   +94.3
+result stream    output     +493.8    +560.0    +601.0    +141.7   +94.1    +66.3
+AHB-Lite         input      +660.2    +848.1    +947.7    +44.4    +27.2    +15.5
+AHB-Lite         output     +932.8    +1,033.5  +1,088.6  +189.5   +123.0   +85.6
+scan             input      +1,333.0  +1,455.3  +1,523.3  +286.1   +200.9   +148.4
+scan             output     +1,141.3  +1,328.7  +1,429.0  +544.0   +375.0   +271.4
+===============  =========  ========  ========  ========  =======  =======  =======
+
+No parent design has yet timed the block in place, balanced its own tree to
+the block's insertion delay, or checked the block's abstract in a top-level
+route.
+
+6. Routing over the block
+=========================
+
+Every third M7 track is left free of the block's metal over the whole die,
+1,497 tracks in all, for the chip's video buses. The LEF abstract blocks each
+used layer over the block, with M7 open on those tracks: 1,496 strips keep a
+wire's spacing from each reserved track (``flow/abstract_tracks.py``), and
+``scripts/check_reserved_tracks.py --lef`` holds the abstract to the same
+tracks as the routed DEF. M8 and M9 are the block's supply straps and are not
+available to the top.
+
+7. Power
+========
+
+The block's supply pins are ``VDD`` and ``VSS`` straps on M9, 1.6 um wide,
+each rail every 10.8 um. The static drop was analysed with the parent's feed
+reaching each M9 strap every 43.2 um along its length (four mesh pitches), at
+the power of the sustained workload. Run 014 gives 1.11% (7.75 mV) on VDD and
+1.53% (10.7 mV) on VSS, of the 3% per rail that the specification allows the whole
+chain. The drops of the levels add, so the top's grid and package together
+must stay within the remainder, and a coarser feed than 43.2 um raises the
+block's share. The workload power is 160.5 mW at TT (run 014). Both figures rest
+on the SRAMs' typical-only models and the specification's macro powers (3 mW
+for each 256x64, 5 mW for each 256x128 or 64x256, 1 mW for each 64x28), so they
+are estimates.
+
+8. Scan and test mode
+=====================
+
+Every flop except the reset synchronizers' is a scan flop, in eight chains:
+chains 0 to 6 shift on ``clk_core`` and chain 7 on ``clk_ahb``. ``scan_in[N]``
+enters and ``scan_out[N]`` leaves chain N. The scan flops have only an
+inverted output, so a chain passes a pattern inverted or not according to
+its length; ``make scan-sim`` shifts a pattern through all eight chains of
+the final netlist and reports the phase of each.
+
+The rules for the tester are:
+
+* ``test_mode`` at 1 for the whole test. It takes each reset straight from its
+  pin, bypassing the synchronizers, so the reset pins act as scan-controlled
+  resets.
+* Both clocks at 100 MHz or slower in test.
+* ``scan_en`` at 1 shifts every chain, at 0 captures. It is timed as an input
+  with 3 ns of outside delay in shift mode, and it reaches every SE and TE pin
+  within one 100 MHz cycle (run 014, section 5's table).
+* The clock gates pass the clock whenever ``scan_en`` is 1.
+* The scan outputs are driven in both modes; the top may leave them open in
+  functional mode.
+
+9. System requirements
 ======================
 
 * The reference cache returns beats in request order with the request's tag,
@@ -95,8 +214,3 @@ take 30% of the period.
   the cache port (request kind 2). The encoder must keep the type 1 records of
   each quadrant and reference in memory where the cache can serve them.
 * The result stream consumer may hold ``res_ready`` low at any time.
-* The block's static IR drop was analysed with its own supply pins as the
-  sources. At the top the drops of the levels add, so the top's share must
-  leave the block's figure within the 3% limit.
-* Every third M7 track is left free over the whole block for the chip's video
-  buses. The LEF abstract shows them as free.

@@ -30,17 +30,28 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 009   6629671  placement       +63.4   0       -8.5   --        --      10,924 um2  009_rtl_freeze
 011   594abab  sign-off        +82.9   0       +5.1   0         0       --          011_second_signoff
 012   bf32cf2  sign-off        +80.5   0       +1.3   0         0       11,362 um2  012_release_signoff
+013a  4c25d40  timing checks   +63.9   0       +15.0  0         --      --          013_closure
+013b  94b52d4  timing checks   +63.9   0       +14.9  0         --      11,324 um2  013_closure
+014   2a1cc69  sign-off        +63.9   0       +14.9  0         0       11,324 um2  014_release
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
-before any repair. Rows 005 to 007 take the router's own extraction, row 008
-sign-off's extraction and timing, with hold at FF. The DRC count of row 008
+before any repair. Rows 005 to 007 are the flow's own timing after routing,
+which run 013 found to rest on estimates for rerouted nets and on port budgets
+counted from a register chosen on estimated clock arrivals; row 008 and the
+later sign-off rows are sign-off's extraction and timing, with hold at FF. The DRC count of row 008
 is the markers of the kit's deck beyond those of stock blocks. Run 008 judged
 the layout of runs 005 and 006. Run 010 (scan shift and four-state
 simulation) has a record but no row, since it places nothing. Row 012 is
 the build of a clean checkout of ``bd47789`` judged at ``bf32cf2`` (only the
 pending list changed); it gave SIGNOFF PASS.
 
-``runs/signoff.csv`` holds the main figures of run 012, written by the
+Rows 013a and 013b are the working build judged by sign-off's timing checks
+alone (``--only``), with the ECO fix of ``94b52d4`` between them; 013b's
+layout is the release's. Row 014 is the release: a clean checkout of the
+release commit, ``make signoff``, ``signoff run --release`` and ``make
+views``.
+
+``runs/signoff.csv`` holds the main figures of run 014, written by the
 sign-off command (``make signoff SIGNOFF_RECORD=--record``); its record
 check holds later runs to them.

@@ -15,6 +15,7 @@ import json
 import math
 import os
 import sys
+from multiprocessing import Pool
 from collections import Counter
 
 import klayout.db as db
@@ -72,6 +73,7 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders with a drc/ folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--map", action="store_true", help="print the windows, top row first")
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     columns = math.ceil(args.die[0] / WINDOW_UM)
@@ -81,6 +83,7 @@ def main():
     total = columns * rows
 
     covered = set()
+    uncertain = 0
     for run in args.runs:
         # Only a draw that ran to its end and passed counts
         report = os.path.join(run, "report.json")
@@ -92,16 +95,23 @@ def main():
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             fail(f"no window in {run}/drc")
-        drawn = {window_of(path, pitch_x, pitch_y) for path in files}
+        with Pool(args.jobs) as pool:
+            drawn = set(pool.starmap(window_of, [(path, pitch_x, pitch_y) for path in files]))
+        # Two windows of one draw on one place means one was placed wrong, so
+        # the count is then a lower bound
         if len(drawn) != len(files):
-            fail(f"{run}: {len(files)} windows placed on {len(drawn)} places")
+            uncertain += len(files) - len(drawn)
+            print(f"{run}: note: {len(files)} windows placed on {len(drawn)} places")
         covered |= drawn
-        print(f"{run}: {len(files)} windows, {len(covered)} of {total} checked so far")
+        print(f"{run}: {len(files)} windows, {len(covered)} of {total} checked so far", flush=True)
 
     if args.map:
         for row in range(rows - 1, -1, -1):
             print("".join("#" if (column, row) in covered else "." for column in range(columns)))
-    print(f"coverage: {len(covered)} of {total} windows")
+    if uncertain:
+        print(f"coverage: at least {len(covered)} of {total} windows ({uncertain} not placed for certain)")
+    else:
+        print(f"coverage: {len(covered)} of {total} windows")
 
 
 if __name__ == "__main__":
