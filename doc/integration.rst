@@ -11,7 +11,7 @@ Ogee-WPE integration notes
 ========
 
 ``ogee_wpe`` is delivered as a hardened block of release 1.0 (commit
-``2a1cc69``, run 014). The die is 287.28 x 231.12 um, with the core 282.96 x
+``42a71d2``, run 014, built from ``2a1cc69``). The die is 287.28 x 231.12 um, with the core 282.96 x
 226.80 um inside a 2.16 um margin. Signals use M1 to M7 and every third M7
 track is left free over the whole block. M8 and M9 carry the supplies, and the
 supply pins ``VDD`` and ``VSS`` are straps on M9. The block holds 77,807

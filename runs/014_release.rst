@@ -7,6 +7,11 @@
 Run 014: release 1.0, sign-off and hand-off views
 #################################################
 
+Release 1.0 is named by commit ``42a71d2``, which holds this run's record;
+the build below is of ``2a1cc69``, whose own ``runs/signoff.csv`` is run
+012's, so ``make signoff`` without the record option fails its record check
+on a clean checkout of ``2a1cc69`` (README, section 1).
+
 1. Run
 ======
 

@@ -48,9 +48,11 @@ pending list changed); it gave SIGNOFF PASS.
 
 Rows 013a and 013b are the working build judged by sign-off's timing checks
 alone (``--only``), with the ECO fix of ``94b52d4`` between them; 013b's
-layout is the release's. Row 014 is the release: a clean checkout of the
-release commit, ``make signoff``, ``signoff run --release`` and ``make
-views``.
+layout is the release's. Row 014 is release 1.0: a clean checkout of
+``2a1cc69``, ``make signoff SIGNOFF_RECORD=--record``, ``signoff run
+--release`` and ``make views``. Its record landed in ``42a71d2``, which
+names release 1.0: ``2a1cc69`` holds run 012's record, so ``make signoff``
+without the record option fails the record check on a clean checkout of it.
 
 ``runs/signoff.csv`` holds the main figures of run 014, written by the
 sign-off command (``make signoff SIGNOFF_RECORD=--record``); its record
