@@ -44,6 +44,14 @@ set_keep_hierarchy wpe_reset_sync
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Clock gates on banks of flops that share a load enable (flow/synth.mk).
+# -not_behind_gates keeps every flop to one gate on its clock path.  The
+# gates come with their test pin tied low; the floorplan stage puts each on
+# the scan enable.
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) \
+  -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) \
+  -not_behind_gates -except $::env(CLOCK_GATE_EXCEPT)
+
 # --------------------------------------------------------------------------
 # Build
 # --------------------------------------------------------------------------

@@ -17,6 +17,9 @@ SYNTH_SCRIPT  := tools/synth.tcl
 run_synthesis = $(TOOL_TIMEOUT) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 \
                 || (tail -20 $(6); exit 1)
 
+# Timer settings that the stage timing reports source (flow/timing.tcl)
+export TIMER_SETTINGS := $(abspath tools/timer.tcl)
+
 # run_layout SCRIPT,LOG
 run_layout    = $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
                 || (tail -20 $(2); exit 1)
