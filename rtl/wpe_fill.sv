@@ -602,16 +602,27 @@ module wpe_fill
   assign even_word = write_pointer[0] ? high_word : low_word;
   assign odd_word  = write_pointer[0] ? low_word : high_word;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_data <= '0;
-    end else begin
-      for (int e = 0; e < 16; e++) begin
-        if (beat_kept && (4'(e) == write_pointer || (arriving_vector && 4'(e) == write_pointer + 4'd1))) begin
-          entry_data[e] <= e[0] ? odd_word : even_word;
-        end
-      end
+  // Each entry is written once a beat at most, so it has a clock gate of its
+  // own; the gate opens in reset too, so that the entry clears
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic         write;
+    logic         entry_clk;
+    logic [127:0] data;
+
+    assign write = beat_kept && (4'(e) == write_pointer || (arriving_vector && 4'(e) == write_pointer + 4'd1));
+
+    wpe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst | write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= rst ? '0 : e[0] ? odd_word : even_word;
     end
+
+    assign entry_data[e] = data;
   end
 
   always_ff @(posedge clk) begin
