@@ -3,6 +3,7 @@
 # ==========================================================================
 
 include flow/config.mk
+include flow/synth.mk
 include tools/tools.mk
 
 BUILD      := build
@@ -50,12 +51,17 @@ $(TECH): flow/setup_tech.py
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-synth: $(NETLIST) $(BUILD)/synth/unit_counts.txt
+synth: $(NETLIST) $(BUILD)/synth/unit_counts.txt $(BUILD)/synth/gates.txt
 
-$(NETLIST): $(TECH) design.json $(RTL) $(SDC_ALL) $(SYNTH_SCRIPT)
+$(NETLIST): $(TECH) design.json $(RTL) $(SDC_ALL) $(SYNTH_SCRIPT) flow/synth.mk
 	@mkdir -p $(LOGS) $(BUILD)/synth
 	$(call run_synthesis,$(TECH),$(SDC_FUNC),$(BUILD)/synth,$(DESIGN_NAME),$(RTL),$(LOGS)/synth.log)
 	python3 scripts/check_no_slvt.py $@
+
+# Clock gates of the synthesized netlist; their test pins are still tied low
+$(BUILD)/synth/gates.txt: $(NETLIST) scripts/clock_gates.py
+	python3 scripts/clock_gates.py $< --json $(BUILD)/synth/gates.json | grep -v "^test pin" > $@
+	cat $@
 
 counts: $(BUILD)/synth/unit_counts.txt
 
@@ -92,6 +98,8 @@ $(PLACED): $(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	python3 scripts/check_no_slvt.py $(BUILD)/place/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_NAME).def --stage place \
 	  > $(BUILD)/place/check.txt || (grep -v '^pass' $(BUILD)/place/check.txt; exit 1)
+	python3 scripts/clock_gates.py $(BUILD)/place/$(DESIGN_NAME).v --check > $(BUILD)/place/gates.txt \
+	  || (cat $(BUILD)/place/gates.txt; exit 1)
 	cat $(BUILD)/place/summary.txt
 
 $(BUILD)/place/$(DESIGN_NAME).v: $(PLACED)
@@ -142,10 +150,18 @@ $(BUILD)/%/$(DESIGN_NAME).spef: $(BUILD)/%/$(DESIGN_NAME).odb flow/extract.tcl
 	STAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def SPEF=$@ \
 	  $(call run_extract,flow/extract.tcl,$(LOGS)/extract_$*.log)
 
-$(BUILD)/%/timing/corners.txt: $(BUILD)/%/$(DESIGN_NAME).odb $(BUILD)/%/$(DESIGN_NAME).spef flow/timing.tcl flow/clocked.tcl $(FLOW_COMMON)
+$(BUILD)/%/timing/corners.txt: $(BUILD)/%/$(DESIGN_NAME).odb $(BUILD)/%/$(DESIGN_NAME).spef flow/timing.tcl tools/timer.tcl flow/clocked.tcl $(FLOW_COMMON)
 	STAGE_DB=$(BUILD)/$*/$(DESIGN_NAME).odb SPEF=$(BUILD)/$*/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
 	  STAGE_DIR=$(BUILD)/$*/timing ENDPOINTS=$(ENDPOINTS) \
 	  $(call run_layout,flow/timing.tcl,$(LOGS)/timing_$*.log)
+	cat $@
+
+# The final stage on the shift constraints: the scan enable at every SE pin
+# and at the clock gates' test pins, as shift mode times it
+$(BUILD)/final/timing_shift/corners.txt: $(FINAL) $(BUILD)/final/$(DESIGN_NAME).spef flow/timing.tcl tools/timer.tcl flow/clocked.tcl $(FLOW_COMMON)
+	STAGE_DB=$(FINAL) SPEF=$(BUILD)/final/$(DESIGN_NAME).spef SDC=$(SDC_SHIFT) SHIFT_TIMING=1 \
+	  STAGE_DIR=$(BUILD)/final/timing_shift \
+	  $(call run_layout,flow/timing.tcl,$(LOGS)/timing_final_shift.log)
 	cat $@
 
 # ENDPOINTS names a file of ends whose paths timing.tcl writes out
@@ -199,7 +215,8 @@ $(FINAL): $(ECOED3) flow/final.tcl flow/clocked.tcl $(FLOW_COMMON)
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
 
-gds: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/$(DESIGN_NAME)_floorplan.png $(BUILD)/final/timing/corners.txt
+gds: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/$(DESIGN_NAME)_floorplan.png $(BUILD)/final/timing/corners.txt \
+     $(BUILD)/final/timing_shift/corners.txt
 
 $(GDS): $(FINAL) flow/stream_gds.py
 	$(call run_stream,flow/stream_gds.py,$(BUILD)/final/$(DESIGN_NAME).def,$@,$(LOGS)/gds.log)
@@ -244,7 +261,7 @@ TARGET_PORT_DISTANCE := 94
 # which later runs are held to
 SIGNOFF_RECORD ?=
 
-signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.txt
+signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.txt $(BUILD)/final/timing_shift/corners.txt
 	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_RECORD),$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
 	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/cts/$(DESIGN_NAME).v $(BUILD)/groute/$(DESIGN_NAME).v \
 	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/eco2/$(DESIGN_NAME).v $(BUILD)/eco3/$(DESIGN_NAME).v \
@@ -255,7 +272,8 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.
 	python3 scripts/check_targets.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/report.json \
 	  --floorplan $(BUILD)/floorplan/check.txt --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
 	  --max-skew $(TARGET_SKEW) --max-latency $(TARGET_LATENCY) --port-distance $(TARGET_PORT_DISTANCE)
-	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v SCAN_DIR=$(BUILD)/scan_final
+	$(MAKE) scan-gate-fault SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v SCAN_DIR=$(BUILD)/scan_final \
+	  SCAN_FAULT_DIR=$(BUILD)/scan_final_gate_fault
 	$(MAKE) xprop
 	test ! -f $(BUILD)/signoff/full/failed
 
@@ -388,7 +406,7 @@ TEST_JOBS ?= 3
 
 test:
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim function place
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-sim equiv early
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-gate-fault equiv early
 
 model-test:
 	python3 -m unittest discover -s model
@@ -409,6 +427,11 @@ script-test:
 	  --top sdc_view_top --clock clk_core=1176 --case scan_en=0
 	python3 scripts/lane_figures.py 16:tests/cases/lane_figure.log
 	! python3 scripts/lane_figures.py 16:tests/cases/lane_figure_bad.log
+	python3 scripts/clock_gates.py tests/cases/clock_gates_good.v --check
+	! python3 scripts/clock_gates.py tests/cases/clock_gates_bad.v --check
+	python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --chains 1
+	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate u_bank.missing
+	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate 'u_bank.clockgate$$_2'
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -451,6 +474,30 @@ scan-sim: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv $(MACRO_MOD
 	$(call run_simulation,$(SCAN_DIR)/files.f,$(SCAN_DIR)/chains.f,scan_shift_tb,$(SIM_SEED),$(SCAN_DIR)/run.log)
 	grep "^scan shift:" $(SCAN_DIR)/run.log
 	grep -q "^scan shift: pass" $(SCAN_DIR)/run.log
+
+# --------------------------------------------------------------------------
+# Scan shift with one clock gate's test pin tied low
+# --------------------------------------------------------------------------
+# The shift must fail in the chains that hold the gate's flops and in no
+# other. The default gate is the first inferred one; SCAN_FAULT_GATE names
+# another.
+SCAN_FAULT_DIR  ?= $(BUILD)/scan_gate_fault
+SCAN_FAULT_GATE ?=
+
+.PHONY: scan-gate-fault
+
+scan-gate-fault: scan-sim scripts/tie_gate_test_pin.py
+	rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	python3 scripts/tie_gate_test_pin.py $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/$(DESIGN_NAME).v \
+	  --chains $(SCAN_CHAINS) --chain-file $(SCAN_FAULT_DIR)/expected.txt \
+	  $(if $(SCAN_FAULT_GATE),--gate '$(SCAN_FAULT_GATE)')
+	! $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(SCAN_FAULT_DIR)/$(DESIGN_NAME).v \
+	  SCAN_DIR=$(SCAN_FAULT_DIR)/shift
+	grep -q "^scan shift: FAIL" $(SCAN_FAULT_DIR)/shift/run.log
+	sed -n 's/.*scan shift: chain \([0-9]*\) of .*/\1/p' $(SCAN_FAULT_DIR)/shift/run.log \
+	  | paste -sd ' ' > $(SCAN_FAULT_DIR)/failed.txt
+	diff $(SCAN_FAULT_DIR)/expected.txt $(SCAN_FAULT_DIR)/failed.txt
+	@echo "scan gate fault: pass, failing chains $$(cat $(SCAN_FAULT_DIR)/failed.txt)"
 
 xprop: design.json $(RTL) tb/xprop_tb.sv $(MACRO_MODELS)
 	@mkdir -p $(XPROP_DIR)
@@ -534,3 +581,19 @@ $(LANES_DIR)/%/cases.txt: $(LANES_DIR)/%/obj/bench $(wildcard tests/cases/*.scn 
 	  printf '%-12s %s\n' $$name "$$result" >> $@.part; \
 	done
 	mv $@.part $@
+
+# --------------------------------------------------------------------------
+# Synthesis at another moment lane count, for the cell count only
+# --------------------------------------------------------------------------
+.PHONY: lanes-synth
+LANE_SYNTH ?= 16
+
+lanes-synth: $(LANES_DIR)/$(LANE_SYNTH)/synth/gates.txt
+	sed -n '2,4p' $(LANES_DIR)/$(LANE_SYNTH)/synth/results.txt
+	cat $<
+
+$(LANES_DIR)/%/synth/gates.txt: $(LANES_DIR)/%/ogee_wpe.sv $(TECH) design.json $(RTL) $(SDC_ALL) $(SYNTH_SCRIPT) \
+                                flow/synth.mk scripts/clock_gates.py
+	@mkdir -p $(LOGS) $(@D)
+	$(call run_synthesis,$(TECH),$(SDC_FUNC),$(@D),$(DESIGN_NAME),$(patsubst rtl/ogee_wpe.sv,$<,$(RTL)),$(LOGS)/synth_lanes_$*.log)
+	python3 scripts/clock_gates.py $(@D)/$(DESIGN_NAME).v | grep -v "^test pin" > $@

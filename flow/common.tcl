@@ -70,8 +70,12 @@ proc setup_timing {sdc} {
 # without exception.  The layout stages run on the functional constraints,
 # so its setup is bounded by the shift mode's time instead of the core
 # period (config.mk: SCAN_ENABLE_CYCLES), and its hold stays on the launch
-# edge as in shift mode.
+# edge as in shift mode.  A timing run on the shift constraints themselves
+# (SHIFT_TIMING) keeps them as they stand.
 proc time_scan_enable {} {
+  if {[info exists ::env(SHIFT_TIMING)]} {
+    return
+  }
   unset_case_analysis [get_ports scan_en]
   set period [get_property [get_clocks clk_core] period]
   set_max_delay [expr {$::env(SCAN_ENABLE_CYCLES) * $period}] -from [get_ports scan_en]
@@ -160,4 +164,49 @@ proc report_stage {folder} {
   report_tns -digits 1
   report_wns -digits 1
   report_worst_slack -max -digits 1
+}
+
+# --------------------------------------------------------------------------
+# Clock gates beside their registers
+# --------------------------------------------------------------------------
+# A gate of a bank drives its flops without a tree, so it is placed at the
+# centre of the flops it drives: the gated net stays short and the gate's
+# delay is the same wherever the bank lies.  Gates that drive more than
+# GATE_QUERY_MAX pins get a tree and are placed at its root in the clock
+# tree stage.
+proc place_gates_by_loads {} {
+  set moved 0
+  set total 0.0
+  set furthest 0.0
+  foreach inst [[block] getInsts] {
+    set output [$inst findITerm $::env(CLOCK_GATE_OUTPUT)]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+      incr count
+    }
+    if {$count == 0 || $count > $::env(GATE_QUERY_MAX)} {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set x [expr {$xs / $count}]
+    set y [expr {$ys / $count}]
+    $inst setLocation $x $y
+    set distance [microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+    set total [expr {$total + $distance}]
+    set furthest [expr {max($furthest, $distance)}]
+    incr moved
+  }
+  puts [format "gates: %d clock gates placed at the centre of their flops, %.1f um moved on average, %.1f um at most" \
+    $moved [expr {$moved ? $total / $moved : 0}] $furthest]
 }

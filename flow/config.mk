@@ -60,6 +60,15 @@ export SRAM_CLOCK_BUFFER     := BUFx12f_ASAP7_75t_L
 export SRAM_PIN_BUFFER       := BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_REACH      := 30
 export CLOCK_GATE_OUTPUT     := GCLK
+# A clock gate that drives at most this many pins is placed at their centre
+export GATE_QUERY_MAX        := 32
+# Leaves whose earliest register leads the latest by more than the aim get a
+# delay buffer before their clock input, up to three rounds; a step is about
+# one such buffer's delay at SS
+export BALANCE_AIM           := 40
+export BALANCE_STEP          := 20
+export BALANCE_ROUNDS        := 3
+export BALANCE_BUFFER        := BUFx2_ASAP7_75t_R
 
 # --------------------------------------------------------------------------
 # Routing

@@ -64,7 +64,6 @@ foreach inst [[block] getInsts] {
   }
   set root [lindex $roots 0]
   if {[llength $roots] != 1 || ![is_clock_buffer $root]} {
-    puts "cts: clock gate [$inst getName] stays, it drives [llength $roots] pins"
     continue
   }
   lassign [$inst getLocation] x0 y0
@@ -152,6 +151,11 @@ global_connect
 detailed_placement
 
 # --------------------------------------------------------------------------
+# Gated and free branches evened out
+# --------------------------------------------------------------------------
+balance_branches
+
+# --------------------------------------------------------------------------
 # Constraints again, with the tree built
 # --------------------------------------------------------------------------
 # Port budgets now count from the mean arrival at the registers, estimated
@@ -177,4 +181,5 @@ estimate_parasitics -placement
 report_stage $::env(STAGE_DIR)
 report_corners $::env(STAGE_DIR)
 report_tree $::env(STAGE_DIR)
+report_gates $::env(STAGE_DIR)
 save_stage $::env(STAGE_DIR)

@@ -61,3 +61,28 @@ foreach inst [[block] getInsts] {
     error "scan swap: [$inst getName] ($master) has no scan twin"
   }
 }
+
+# --------------------------------------------------------------------------
+# Clock gates: test pin on the scan enable
+# --------------------------------------------------------------------------
+# Synthesis ties the test pin of the gates it infers low, which would stop
+# the shift at every gated bank.  Each gate's test pin goes on scan_en, as
+# the five gates of the RTL already have it.
+set moved 0
+set gates 0
+foreach inst [[block] getInsts] {
+  set test [$inst findITerm SE]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  if {$test eq "NULL"} {
+    error "scan swap: clock gate [$inst getName] has no test pin"
+  }
+  if {[$test getNet] ne $scan_enable} {
+    $test disconnect
+    $test connect $scan_enable
+    incr moved
+  }
+}
+puts "scan swap: $moved of $gates clock gates' test pins moved onto scan_en"

@@ -44,7 +44,9 @@ DONT_USE_COMMON = [
     "*xp*_ASAP7*",
 ]
 DONT_USE_SYNTH = DONT_USE_COMMON + ["SDF*"]
-DONT_USE_LAYOUT = DONT_USE_COMMON + ["ICG*"]
+# Layout may size the clock gates within the plain ICGx1 to ICGx5 of RVT and
+# LVT; the larger DC forms stay out.
+DONT_USE_LAYOUT = DONT_USE_COMMON + ["ICG*DC_ASAP7*"]
 HOLD_CELLS = ["HB1xp67_ASAP7_75t_*", "HB2xp67_ASAP7_75t_*",
               "HB3xp67_ASAP7_75t_*", "HB4xp67_ASAP7_75t_*"]
 

@@ -6,10 +6,16 @@
 
 source [file dirname [info script]]/clocked.tcl
 load_clocked_stage $::env(STAGE_DB) $::env(SDC) $::env(SPEF)
+
+# The timer's own settings for reporting, as sign-off's timer reads
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  source $::env(TIMER_SETTINGS)
+}
 file mkdir $::env(STAGE_DIR)
 
 report_corners $::env(STAGE_DIR)
 report_tree $::env(STAGE_DIR)
+report_gates $::env(STAGE_DIR)
 report_check_types -max_slew -max_capacitance -violators > $::env(STAGE_DIR)/limits.txt
 
 # --------------------------------------------------------------------------
