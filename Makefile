@@ -405,7 +405,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 TEST_JOBS ?= 3
 
 test:
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim function place
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function place
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-gate-fault equiv early
 
 model-test:
@@ -429,6 +429,8 @@ script-test:
 	! python3 scripts/lane_figures.py 16:tests/cases/lane_figure_bad.log
 	python3 scripts/clock_gates.py tests/cases/clock_gates_good.v --check
 	! python3 scripts/clock_gates.py tests/cases/clock_gates_bad.v --check
+	python3 scripts/pin_shift.py tests/cases/pin_shift_old.lef tests/cases/pin_shift_new.lef
+	! python3 scripts/pin_shift.py tests/cases/pin_shift_old.lef tests/cases/pin_shift_bad.lef
 	python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --chains 1
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate u_bank.missing
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate 'u_bank.clockgate$$_2'
@@ -449,11 +451,15 @@ XPROP_DIR    := $(BUILD)/xprop
 SRAM_DIR     := $(BUILD)/sram
 SRAM_RTL     := $(filter rtl/wpe_sram_%,$(RTL))
 SRAM_BAD     := tests/cases/wpe_sram_256x64_unheld.sv
+FILL_DIR     := $(BUILD)/fill_sim
+FILL_RTL     := $(filter rtl/wpe_pkg.sv rtl/wpe_clock_gate.sv rtl/wpe_weight_lane.sv rtl/wpe_fill.sv,$(RTL))
+FILL_BAD     := tests/cases/wpe_fill_kept_stuck.sv
+ICG_MODEL     = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard tb/models/*.sv)
 SIM_SEED     ?= 1
 
-.PHONY: scan-sim xprop sram-sim
+.PHONY: scan-sim xprop sram-sim fill-sim
 
 # The shift takes the netlist of the last placement as it stands and never
 # runs the layout, so that it can run beside the later stages; make signoff
@@ -520,6 +526,20 @@ sram-sim: $(SRAM_RTL) $(SRAM_BAD) tb/wpe_sram_tb.sv $(MACRO_MODELS)
 	  tb/wpe_sram_tb.sv > $(SRAM_DIR)/unheld.f
 	! $(call run_simulation,$(SRAM_DIR)/unheld.f,,wpe_sram_tb,$(SIM_SEED),$(SRAM_DIR)/unheld.log)
 	grep -q "sram: fail" $(SRAM_DIR)/unheld.log
+
+# The return buffer fills only while the search datapath holds a vector beat,
+# which the block's testbench never does, so the fill is checked alone. A fill
+# that rewrites a full buffer's entry while no beat is kept must fail the same run.
+fill-sim: $(FILL_RTL) $(FILL_BAD) tb/wpe_fill_tb.sv
+	@mkdir -p $(FILL_DIR)
+	printf '%s\n' $(FILL_RTL) $(ICG_MODEL) tb/wpe_fill_tb.sv > $(FILL_DIR)/files.f
+	$(call run_simulation,$(FILL_DIR)/files.f,,wpe_fill_tb,$(SIM_SEED),$(FILL_DIR)/run.log)
+	grep "^fill:" $(FILL_DIR)/run.log
+	grep -q "^fill: pass" $(FILL_DIR)/run.log
+	printf '%s\n' $(patsubst rtl/wpe_fill.sv,$(FILL_BAD),$(FILL_RTL)) $(ICG_MODEL) \
+	  tb/wpe_fill_tb.sv > $(FILL_DIR)/kept_stuck.f
+	! $(call run_simulation,$(FILL_DIR)/kept_stuck.f,,wpe_fill_tb,$(SIM_SEED),$(FILL_DIR)/kept_stuck.log)
+	grep -q "^fill: fail" $(FILL_DIR)/kept_stuck.log
 
 # --------------------------------------------------------------------------
 # Testbench at other moment lane counts: every case of design.json at each

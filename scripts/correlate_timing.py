@@ -7,8 +7,9 @@
 ends:  writes the worst hold ends at FF and setup ends at SS of a sign-off
        run (timing/func/CORNER/sta.tsv) as the flow's timing.tcl reads them.
 table: joins the flow's ends.tsv with sign-off's slack of the same ends and
-       gives the wire capacitance and resistance of each data path's nets in
-       each SPEF named (NAME=FILE), as an RST table.
+       gives the data path's net of most wire resistance, with its
+       capacitance and resistance, in each SPEF named (NAME=FILE), as an RST
+       table.
 """
 
 import argparse
@@ -123,7 +124,7 @@ def write_table(args):
 
     columns = ["Corner", "End", "Flow (ps)", "Sign-off (ps)", "Difference"]
     for name, _ in spefs:
-        columns += [f"C {name} (fF)", f"R {name} (Ohm)"]
+        columns += [f"Net of most R, {name}", "C (fF)", "R (Ohm)"]
     table = []
     worst = 0.0
     for corner, side, end, arrival, slack, nets in rows:
@@ -137,7 +138,11 @@ def write_table(args):
                  f"{difference:+.1f}"]
         for _, found in spefs:
             names = [net for net in nets.split(",") if net]
-            cells += [f"{sum(found[n][0] for n in names):.2f}", f"{sum(found[n][1] for n in names):.0f}"]
+            if not names:
+                cells += ["-", "-", "-"]
+                continue
+            largest = max(names, key=lambda n: found[n][1])
+            cells += [largest.replace("$", "\\$"), f"{found[largest][0]:.2f}", f"{found[largest][1]:.0f}"]
         table.append(cells)
 
     widths = [max(len(columns[i]), *(len(row[i]) for row in table)) for i in range(len(columns))]
