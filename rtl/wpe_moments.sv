@@ -116,18 +116,65 @@ module wpe_moments
       entry_column[write_pointer]     <= item.column;
       entry_read_row[write_pointer]   <= item_read_row;
       entry_read_col[write_pointer]   <= item_read_col;
-      entry_reference[write_pointer]  <= item.reference;
-      entry_current[write_pointer]    <= item.current;
     end
-    if (crd_data_valid) begin
-      if (return_half) begin
-        entry_reference[return_entry][127:64]  <= return_cb;
-        entry_reference[return_entry][255:192] <= return_cr;
-      end else begin
-        entry_reference[return_entry][63:0]    <= return_cb;
-        entry_reference[return_entry][191:128] <= return_cr;
-      end
+  end
+
+  // Each entry's current and reference words are written once an item, so
+  // they have clock gates of their own on the ungated clock.  Every enable
+  // holds the unit gate's, so that no clock passes two gates, and a returned
+  // chroma half wins over the item's word written in the same cycle.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic         item_write;
+    logic         low_return;
+    logic         high_return;
+    logic         current_clk;
+    logic         low_clk;
+    logic         high_clk;
+    logic [255:0] current_word;
+    logic [127:0] low_word;
+    logic [127:0] high_word;
+
+    assign item_write  = clock_enable & item_valid & (write_pointer == 2'(e));
+    assign low_return  = clock_enable & crd_data_valid & ~return_half & (return_entry == 2'(e));
+    assign high_return = clock_enable & crd_data_valid & return_half & (return_entry == 2'(e));
+
+    wpe_clock_gate u_current_gate (
+      .clk       (clk),
+      .enable    (item_write),
+      .scan_en   (scan_en),
+      .gated_clk (current_clk)
+    );
+
+    wpe_clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (item_write | low_return),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk)
+    );
+
+    wpe_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (item_write | high_return),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+      current_word <= item.current;
     end
+
+    // Low half: bits 63:0 and 191:128 of the word
+    always_ff @(posedge low_clk) begin
+      low_word <= low_return ? {return_cr, return_cb} : {item.reference[191:128], item.reference[63:0]};
+    end
+
+    // High half: bits 127:64 and 255:192 of the word
+    always_ff @(posedge high_clk) begin
+      high_word <= high_return ? {return_cr, return_cb} : {item.reference[255:192], item.reference[127:64]};
+    end
+
+    assign entry_current[e]   = current_word;
+    assign entry_reference[e] = {high_word[127:64], low_word[127:64], high_word[63:0], low_word[63:0]};
   end
 
   // A luma item is ready at once, a chroma item when its second row returns
