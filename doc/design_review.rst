@@ -155,3 +155,68 @@ testbench's plusargs (``case=NAME``).
      - Neighbours above are used whenever the strip continues the context from
        the strip directly above (section 2).
      - ``case=dr7_context``
+
+2. Findings on the clock-gating plan of release 1.1
+===================================================
+
+The plan for release 1.1 (clock gates on the register banks, section 9 of the
+specification) was read against the requirements and release 1.0 before the
+work. Each row gives the finding, its severity, the rule now in the flow and
+the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV-1
+     - A release that records its figures inside the clean checkout leaves
+       the release commit with the old record, so a clean checkout of that
+       commit fails the record check (release 1.0's ``2a1cc69`` does).
+     - high
+     - The figures are recorded in the working build and committed first. A
+       clean checkout of that commit with an empty ``build/`` then runs
+       ``make signoff`` without the record option, and the release run and
+       the views run on that build.
+     - release record of 1.1, with the commit checked out and the verdict
+       line
+   * - RV-2
+     - A gate behind a unit gate puts two gates in series, and gates that
+       layout may not size or that sit at their tree's root leave late
+       enables short and the gated branches late.
+     - high
+     - No gate behind the RTL's unit gates, layout may size the gates (ICGx1
+       to ICGx5, RVT or LVT), the best-cost register and the AHB read data
+       keep their hold multiplexers, and spread, insertion and enable slack
+       are judged at the clock-tree stage.
+     - clock-tree stage report (``build/cts/gates.txt``) and the enable-pin
+       table at SS and FF (``gate_pins.tsv``), run 015
+   * - RV-3
+     - Sign-off files a gate's enable and test checks as ordinary setup and
+       hold and keeps five paths a group, so its worst gating slack can be
+       empty or wrong.
+     - medium
+     - The flow's timing step reports every gate's enable pin (func, SS and
+       FF) and test pin (shift) with worst slack and start point.
+     - ``build/final/timing/gate_pins.tsv`` and ``timing_shift``, compared
+       with sign-off on the worst gate ends, run 015
+   * - RV-4
+     - The new outline moves every pin and changes size and chain lengths,
+       so hand-written figures go stale and the abstract reads as a drop-in.
+     - medium
+     - Every figure that follows the outline is taken again from the 1.1
+       run, and the integration notes call the abstract a new footprint
+       with the same pin sequence.
+     - views run and parent read-back of 1.1, document diff in the release
+       record
+   * - RV-5
+     - DRC window coverage counted across several layouts uses 1.0's die
+       for the window grid.
+     - medium
+     - Draws only on the final GDS of 1.1, each keyed to its checksum, with
+       the new die, and the count restarted on any layout change.
+     - coverage table in the release record

@@ -229,7 +229,8 @@ the nearest edge group and every sample of the beat takes the edge sample
 requested at the nearest edge row. Rows 1080 to 1087 of the coded quadrant
 therefore repeat row 1079. The cache only sees legal addresses.
 
-The return buffer holds 16 beats. The fill never has more requests
+The return buffer has 16 entries. A picture beat takes one entry and a vector
+beat two, so the buffer holds 16 picture beats or 8 vector beats. The fill never has more requests
 outstanding than the buffer has free entries, so ``rc_rsp_ready`` stays high
 except in reset.
 
@@ -397,9 +398,19 @@ asynchronous one. The two modes are ``func`` (both clocks at speed,
 30% of the period, so that its tree into every SE and TE pin and the capture
 cycle after a shift are timed with the shift paths. Every flop except the reset
 synchronizers is a scan flop, in eight chains: seven on ``clk_core`` and one
-on ``clk_ahb``, balanced in length within each clock. Clock gates are ASAP7 ICG cells behind ``wpe_clock_gate``, for the fill
-lanes, search datapath, moments, fit and output, with the test enable on
-``scan_en``.
+on ``clk_ahb``, balanced in length within each clock.
+
+Clock gates are ASAP7 ICG cells, with the test enable of every gate on
+``scan_en``. The RTL places them behind ``wpe_clock_gate`` for the fill lanes,
+each of the fill's 16 return-buffer entries, the search datapath, moments,
+fit and output, and for the current word and the two halves of the reference
+word of each of the moment unit's four item entries. These entry gates run on
+the ungated clock, with the moment unit's enable folded into theirs. Synthesis adds a gate on every other bank of flops that share
+a load enable, from 3 to 16 flops a gate, and never behind a gate of the RTL,
+so that no clock path passes two gates. Two banks keep their hold
+multiplexers: the best-cost register, whose enable is the accumulate-and-compare
+result of the same cycle, and the AHB read data, whose enable comes from the
+AHB ports.
 
 10. Floorplan
 =============
