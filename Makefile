@@ -420,7 +420,7 @@ script-test:
 	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_blocked.lef
 	python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends.tsv --limit 3
 	! python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends_bad.tsv --limit 3
-	! python3 scripts/drc_coverage.py tests/cases/correlation --die 10 10
+	! python3 scripts/drc_coverage.py tests/cases/correlation --die 10 10 --gds tests/cases/pin_shift_old.lef
 	python3 scripts/check_sdc_view.py tests/cases/sdc_view_good.sdc --netlist tests/cases/sdc_view_ports.v \
 	  --top sdc_view_top --clock clk_core=1176 --case scan_en=0
 	! python3 scripts/check_sdc_view.py tests/cases/sdc_view_bad.sdc --netlist tests/cases/sdc_view_ports.v \

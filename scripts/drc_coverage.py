@@ -6,11 +6,14 @@
 
 Each draw leaves one clipped GDS a window (drc/window*.gds), which holds
 the window and whatever crosses its edge.  A window is the one of its
-neighbourhood that the most of those shapes touch.
+neighbourhood that the most of those shapes touch.  Every draw must have
+run on the GDS named by --gds, by the checksum in the run's record of its
+inputs, so that a count never mixes layouts.
 """
 
 import argparse
 import glob
+import hashlib
 import json
 import math
 import os
@@ -73,8 +76,16 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders with a drc/ folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--map", action="store_true", help="print the windows, top row first")
+    parser.add_argument("--gds", required=True, help="the layout every draw must have run on")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+
+    # Draws count only on the one layout: each run's record of its inputs
+    # must hold this GDS's checksum
+    try:
+        checksum = hashlib.sha256(open(args.gds, "rb").read()).hexdigest()
+    except OSError as error:
+        fail(f"{args.gds}: {error}")
 
     columns = math.ceil(args.die[0] / WINDOW_UM)
     rows = math.ceil(args.die[1] / WINDOW_UM)
@@ -89,9 +100,13 @@ def main():
         report = os.path.join(run, "report.json")
         if not os.path.isfile(report):
             fail(f"no {report}: the draw did not end")
-        status = json.load(open(report)).get("checks", {}).get("drc", {}).get("status")
+        record = json.load(open(report))
+        status = record.get("checks", {}).get("drc", {}).get("status")
         if status != "pass":
             fail(f"{run}: drc is {status}, not pass")
+        layouts = [value for key, value in record.get("inputs", {}).items() if key.endswith(".gds")]
+        if layouts != [checksum]:
+            fail(f"{run}: drawn on another layout than {args.gds}")
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             fail(f"no window in {run}/drc")
