@@ -60,5 +60,11 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top)
 result_top.copy_tree(top_cell)
-result.write(out)
+
+# No dates in the records, so that the same layout always gives the same
+# file, whose checksum keys the DRC window draws
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(out, save)
 print(f"stream_gds: wrote {out} with {len(list(result.each_cell()))} cells")
