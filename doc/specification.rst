@@ -230,9 +230,9 @@ requested at the nearest edge row. Rows 1080 to 1087 of the coded quadrant
 therefore repeat row 1079. The cache only sees legal addresses.
 
 The return buffer has 16 entries. A picture beat takes one entry and a vector
-beat two, so the buffer holds 16 picture beats or 8 vector beats. The fill never has more requests
-outstanding than the buffer has free entries, so ``rc_rsp_ready`` stays high
-except in reset.
+beat two, so the buffer holds 16 picture beats or 8 vector beats. The fill
+never has more requests outstanding than the buffer has free entries, so
+``rc_rsp_ready`` stays high except in reset.
 
 Tag 0 is reserved for a flush. After every core reset the fill sends one
 request with tag 0 (reference 0, luma, row 0, group 0) and drops every beat
@@ -415,21 +415,23 @@ AHB ports.
 10. Floorplan
 =============
 
-The outline is a rectangle of 1.25:1, sized for 52% utilization once
-``MOMENT_LANES`` was set (run 001). The table gives the derivation from the
-netlist of run 001b.
+The outline is a rectangle of 1.25:1, sized for 52% utilization from the
+synthesized netlist. The table gives the derivation from the netlist of run
+015 (release 1.1, with the bank clock gates), which ``flow/outline.py`` wrote
+into ``flow/outline.tcl``. Release 1.0's core was 282.96 x 226.80 um, from
+the netlist of run 001b.
 
 ===============================  ==============
 Item                             Value
 ===============================  ==============
-Standard cells at scan size      10,257.0 um2
-Taps, estimated                  187.6 um2
+Standard cells at scan size      9,262.4 um2
+Taps, estimated                  182.6 um2
 Macros (22)                      22,950.5 um2
-Total                            33,395.1 um2
-Core at 52.0%                    64,221 um2
-Core, on the row and site grid   282.96 x 226.80 um, 840 rows
-Utilization of that core         52.04%
-Die, with a 2.16 um margin       287.28 x 231.12 um
+Total                            32,395.5 um2
+Core at 52.0%                    62,299 um2
+Core, on the row and site grid   279.936 x 222.480 um, 824 rows
+Utilization of that core         52.02%
+Die, with a 2.16 um margin       284.256 x 226.800 um
 ===============================  ==============
 
 The floorplan follows the data flow from the north edge to the south edge.
@@ -439,7 +441,7 @@ The floorplan follows the data flow from the north edge to the south edge.
   lowest read pin of the upper bank can be reached past the lower bank's M4
   obstruction, and a wall is 169.44 um tall. The west wall is mirrored (MY) so that its pins face east, and
   the east wall (R0) faces west. The channel between them is the search spine,
-  113 um wide: the fill and weighting lanes at its north end under the
+  111.6 um wide (113 um at release 1.0): the fill and weighting lanes at its north end under the
   ``rc_`` pins, then the aligner and SAD tree, then the search control.
 * The two current-block buffers sit side by side at the south end of the spine,
   inside the luma band, with their pins toward the SAD tree. The spine must
