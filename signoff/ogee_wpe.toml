@@ -67,97 +67,96 @@ workload = "case=workload"
 # so the points stand on the pins' centre lines at that pitch; written by
 # scripts/power_sources.py from the final DEF.
 sources.VDD = [
-    ["M9", 9.560, 29.160], ["M9", 9.560, 72.360], ["M9", 9.560, 115.560],
-    ["M9", 9.560, 158.760], ["M9", 9.560, 201.960], ["M9", 20.360, 29.160],
-    ["M9", 20.360, 72.360], ["M9", 20.360, 115.560], ["M9", 20.360, 158.760],
-    ["M9", 20.360, 201.960], ["M9", 31.160, 29.160], ["M9", 31.160, 72.360],
-    ["M9", 31.160, 115.560], ["M9", 31.160, 158.760], ["M9", 31.160, 201.960],
-    ["M9", 41.960, 29.160], ["M9", 41.960, 72.360], ["M9", 41.960, 115.560],
-    ["M9", 41.960, 158.760], ["M9", 41.960, 201.960], ["M9", 52.760, 29.160],
-    ["M9", 52.760, 72.360], ["M9", 52.760, 115.560], ["M9", 52.760, 158.760],
-    ["M9", 52.760, 201.960], ["M9", 63.560, 29.160], ["M9", 63.560, 72.360],
-    ["M9", 63.560, 115.560], ["M9", 63.560, 158.760], ["M9", 63.560, 201.960],
-    ["M9", 74.360, 29.160], ["M9", 74.360, 72.360], ["M9", 74.360, 115.560],
-    ["M9", 74.360, 158.760], ["M9", 74.360, 201.960], ["M9", 85.160, 29.160],
-    ["M9", 85.160, 72.360], ["M9", 85.160, 115.560], ["M9", 85.160, 158.760],
-    ["M9", 85.160, 201.960], ["M9", 95.960, 29.160], ["M9", 95.960, 72.360],
-    ["M9", 95.960, 115.560], ["M9", 95.960, 158.760], ["M9", 95.960, 201.960],
-    ["M9", 106.760, 29.160], ["M9", 106.760, 72.360], ["M9", 106.760, 115.560],
-    ["M9", 106.760, 158.760], ["M9", 106.760, 201.960], ["M9", 117.560, 29.160],
-    ["M9", 117.560, 72.360], ["M9", 117.560, 115.560], ["M9", 117.560, 158.760],
-    ["M9", 117.560, 201.960], ["M9", 128.360, 29.160], ["M9", 128.360, 72.360],
-    ["M9", 128.360, 115.560], ["M9", 128.360, 158.760], ["M9", 128.360, 201.960],
-    ["M9", 139.160, 29.160], ["M9", 139.160, 72.360], ["M9", 139.160, 115.560],
-    ["M9", 139.160, 158.760], ["M9", 139.160, 201.960], ["M9", 149.960, 29.160],
-    ["M9", 149.960, 72.360], ["M9", 149.960, 115.560], ["M9", 149.960, 158.760],
-    ["M9", 149.960, 201.960], ["M9", 160.760, 29.160], ["M9", 160.760, 72.360],
-    ["M9", 160.760, 115.560], ["M9", 160.760, 158.760], ["M9", 160.760, 201.960],
-    ["M9", 171.560, 29.160], ["M9", 171.560, 72.360], ["M9", 171.560, 115.560],
-    ["M9", 171.560, 158.760], ["M9", 171.560, 201.960], ["M9", 182.360, 29.160],
-    ["M9", 182.360, 72.360], ["M9", 182.360, 115.560], ["M9", 182.360, 158.760],
-    ["M9", 182.360, 201.960], ["M9", 193.160, 29.160], ["M9", 193.160, 72.360],
-    ["M9", 193.160, 115.560], ["M9", 193.160, 158.760], ["M9", 193.160, 201.960],
-    ["M9", 203.960, 29.160], ["M9", 203.960, 72.360], ["M9", 203.960, 115.560],
-    ["M9", 203.960, 158.760], ["M9", 203.960, 201.960], ["M9", 214.760, 29.160],
-    ["M9", 214.760, 72.360], ["M9", 214.760, 115.560], ["M9", 214.760, 158.760],
-    ["M9", 214.760, 201.960], ["M9", 225.560, 29.160], ["M9", 225.560, 72.360],
-    ["M9", 225.560, 115.560], ["M9", 225.560, 158.760], ["M9", 225.560, 201.960],
-    ["M9", 236.360, 29.160], ["M9", 236.360, 72.360], ["M9", 236.360, 115.560],
-    ["M9", 236.360, 158.760], ["M9", 236.360, 201.960], ["M9", 247.160, 29.160],
-    ["M9", 247.160, 72.360], ["M9", 247.160, 115.560], ["M9", 247.160, 158.760],
-    ["M9", 247.160, 201.960], ["M9", 257.960, 29.160], ["M9", 257.960, 72.360],
-    ["M9", 257.960, 115.560], ["M9", 257.960, 158.760], ["M9", 257.960, 201.960],
-    ["M9", 268.760, 29.160], ["M9", 268.760, 72.360], ["M9", 268.760, 115.560],
-    ["M9", 268.760, 158.760], ["M9", 268.760, 201.960], ["M9", 279.560, 29.160],
-    ["M9", 279.560, 72.360], ["M9", 279.560, 115.560], ["M9", 279.560, 158.760],
-    ["M9", 279.560, 201.960],
+    ["M9", 9.560, 27.000], ["M9", 9.560, 70.200], ["M9", 9.560, 113.400],
+    ["M9", 9.560, 156.600], ["M9", 9.560, 199.800], ["M9", 20.360, 27.000],
+    ["M9", 20.360, 70.200], ["M9", 20.360, 113.400], ["M9", 20.360, 156.600],
+    ["M9", 20.360, 199.800], ["M9", 31.160, 27.000], ["M9", 31.160, 70.200],
+    ["M9", 31.160, 113.400], ["M9", 31.160, 156.600], ["M9", 31.160, 199.800],
+    ["M9", 41.960, 27.000], ["M9", 41.960, 70.200], ["M9", 41.960, 113.400],
+    ["M9", 41.960, 156.600], ["M9", 41.960, 199.800], ["M9", 52.760, 27.000],
+    ["M9", 52.760, 70.200], ["M9", 52.760, 113.400], ["M9", 52.760, 156.600],
+    ["M9", 52.760, 199.800], ["M9", 63.560, 27.000], ["M9", 63.560, 70.200],
+    ["M9", 63.560, 113.400], ["M9", 63.560, 156.600], ["M9", 63.560, 199.800],
+    ["M9", 74.360, 27.000], ["M9", 74.360, 70.200], ["M9", 74.360, 113.400],
+    ["M9", 74.360, 156.600], ["M9", 74.360, 199.800], ["M9", 85.160, 27.000],
+    ["M9", 85.160, 70.200], ["M9", 85.160, 113.400], ["M9", 85.160, 156.600],
+    ["M9", 85.160, 199.800], ["M9", 95.960, 27.000], ["M9", 95.960, 70.200],
+    ["M9", 95.960, 113.400], ["M9", 95.960, 156.600], ["M9", 95.960, 199.800],
+    ["M9", 106.760, 27.000], ["M9", 106.760, 70.200], ["M9", 106.760, 113.400],
+    ["M9", 106.760, 156.600], ["M9", 106.760, 199.800], ["M9", 117.560, 27.000],
+    ["M9", 117.560, 70.200], ["M9", 117.560, 113.400], ["M9", 117.560, 156.600],
+    ["M9", 117.560, 199.800], ["M9", 128.360, 27.000], ["M9", 128.360, 70.200],
+    ["M9", 128.360, 113.400], ["M9", 128.360, 156.600], ["M9", 128.360, 199.800],
+    ["M9", 139.160, 27.000], ["M9", 139.160, 70.200], ["M9", 139.160, 113.400],
+    ["M9", 139.160, 156.600], ["M9", 139.160, 199.800], ["M9", 149.960, 27.000],
+    ["M9", 149.960, 70.200], ["M9", 149.960, 113.400], ["M9", 149.960, 156.600],
+    ["M9", 149.960, 199.800], ["M9", 160.760, 27.000], ["M9", 160.760, 70.200],
+    ["M9", 160.760, 113.400], ["M9", 160.760, 156.600], ["M9", 160.760, 199.800],
+    ["M9", 171.560, 27.000], ["M9", 171.560, 70.200], ["M9", 171.560, 113.400],
+    ["M9", 171.560, 156.600], ["M9", 171.560, 199.800], ["M9", 182.360, 27.000],
+    ["M9", 182.360, 70.200], ["M9", 182.360, 113.400], ["M9", 182.360, 156.600],
+    ["M9", 182.360, 199.800], ["M9", 193.160, 27.000], ["M9", 193.160, 70.200],
+    ["M9", 193.160, 113.400], ["M9", 193.160, 156.600], ["M9", 193.160, 199.800],
+    ["M9", 203.960, 27.000], ["M9", 203.960, 70.200], ["M9", 203.960, 113.400],
+    ["M9", 203.960, 156.600], ["M9", 203.960, 199.800], ["M9", 214.760, 27.000],
+    ["M9", 214.760, 70.200], ["M9", 214.760, 113.400], ["M9", 214.760, 156.600],
+    ["M9", 214.760, 199.800], ["M9", 225.560, 27.000], ["M9", 225.560, 70.200],
+    ["M9", 225.560, 113.400], ["M9", 225.560, 156.600], ["M9", 225.560, 199.800],
+    ["M9", 236.360, 27.000], ["M9", 236.360, 70.200], ["M9", 236.360, 113.400],
+    ["M9", 236.360, 156.600], ["M9", 236.360, 199.800], ["M9", 247.160, 27.000],
+    ["M9", 247.160, 70.200], ["M9", 247.160, 113.400], ["M9", 247.160, 156.600],
+    ["M9", 247.160, 199.800], ["M9", 257.960, 27.000], ["M9", 257.960, 70.200],
+    ["M9", 257.960, 113.400], ["M9", 257.960, 156.600], ["M9", 257.960, 199.800],
+    ["M9", 268.760, 27.000], ["M9", 268.760, 70.200], ["M9", 268.760, 113.400],
+    ["M9", 268.760, 156.600], ["M9", 268.760, 199.800], ["M9", 279.560, 27.000],
+    ["M9", 279.560, 70.200], ["M9", 279.560, 113.400], ["M9", 279.560, 156.600],
+    ["M9", 279.560, 199.800],
 ]
 sources.VSS = [
-    ["M9", 4.160, 29.484], ["M9", 4.160, 72.684], ["M9", 4.160, 115.884],
-    ["M9", 4.160, 159.084], ["M9", 4.160, 202.284], ["M9", 14.960, 29.484],
-    ["M9", 14.960, 72.684], ["M9", 14.960, 115.884], ["M9", 14.960, 159.084],
-    ["M9", 14.960, 202.284], ["M9", 25.760, 29.484], ["M9", 25.760, 72.684],
-    ["M9", 25.760, 115.884], ["M9", 25.760, 159.084], ["M9", 25.760, 202.284],
-    ["M9", 36.560, 29.484], ["M9", 36.560, 72.684], ["M9", 36.560, 115.884],
-    ["M9", 36.560, 159.084], ["M9", 36.560, 202.284], ["M9", 47.360, 29.484],
-    ["M9", 47.360, 72.684], ["M9", 47.360, 115.884], ["M9", 47.360, 159.084],
-    ["M9", 47.360, 202.284], ["M9", 58.160, 29.484], ["M9", 58.160, 72.684],
-    ["M9", 58.160, 115.884], ["M9", 58.160, 159.084], ["M9", 58.160, 202.284],
-    ["M9", 68.960, 29.484], ["M9", 68.960, 72.684], ["M9", 68.960, 115.884],
-    ["M9", 68.960, 159.084], ["M9", 68.960, 202.284], ["M9", 79.760, 29.484],
-    ["M9", 79.760, 72.684], ["M9", 79.760, 115.884], ["M9", 79.760, 159.084],
-    ["M9", 79.760, 202.284], ["M9", 90.560, 29.484], ["M9", 90.560, 72.684],
-    ["M9", 90.560, 115.884], ["M9", 90.560, 159.084], ["M9", 90.560, 202.284],
-    ["M9", 101.360, 29.484], ["M9", 101.360, 72.684], ["M9", 101.360, 115.884],
-    ["M9", 101.360, 159.084], ["M9", 101.360, 202.284], ["M9", 112.160, 29.484],
-    ["M9", 112.160, 72.684], ["M9", 112.160, 115.884], ["M9", 112.160, 159.084],
-    ["M9", 112.160, 202.284], ["M9", 122.960, 29.484], ["M9", 122.960, 72.684],
-    ["M9", 122.960, 115.884], ["M9", 122.960, 159.084], ["M9", 122.960, 202.284],
-    ["M9", 133.760, 29.484], ["M9", 133.760, 72.684], ["M9", 133.760, 115.884],
-    ["M9", 133.760, 159.084], ["M9", 133.760, 202.284], ["M9", 144.560, 29.484],
-    ["M9", 144.560, 72.684], ["M9", 144.560, 115.884], ["M9", 144.560, 159.084],
-    ["M9", 144.560, 202.284], ["M9", 155.360, 29.484], ["M9", 155.360, 72.684],
-    ["M9", 155.360, 115.884], ["M9", 155.360, 159.084], ["M9", 155.360, 202.284],
-    ["M9", 166.160, 29.484], ["M9", 166.160, 72.684], ["M9", 166.160, 115.884],
-    ["M9", 166.160, 159.084], ["M9", 166.160, 202.284], ["M9", 176.960, 29.484],
-    ["M9", 176.960, 72.684], ["M9", 176.960, 115.884], ["M9", 176.960, 159.084],
-    ["M9", 176.960, 202.284], ["M9", 187.760, 29.484], ["M9", 187.760, 72.684],
-    ["M9", 187.760, 115.884], ["M9", 187.760, 159.084], ["M9", 187.760, 202.284],
-    ["M9", 198.560, 29.484], ["M9", 198.560, 72.684], ["M9", 198.560, 115.884],
-    ["M9", 198.560, 159.084], ["M9", 198.560, 202.284], ["M9", 209.360, 29.484],
-    ["M9", 209.360, 72.684], ["M9", 209.360, 115.884], ["M9", 209.360, 159.084],
-    ["M9", 209.360, 202.284], ["M9", 220.160, 29.484], ["M9", 220.160, 72.684],
-    ["M9", 220.160, 115.884], ["M9", 220.160, 159.084], ["M9", 220.160, 202.284],
-    ["M9", 230.960, 29.484], ["M9", 230.960, 72.684], ["M9", 230.960, 115.884],
-    ["M9", 230.960, 159.084], ["M9", 230.960, 202.284], ["M9", 241.760, 29.484],
-    ["M9", 241.760, 72.684], ["M9", 241.760, 115.884], ["M9", 241.760, 159.084],
-    ["M9", 241.760, 202.284], ["M9", 252.560, 29.484], ["M9", 252.560, 72.684],
-    ["M9", 252.560, 115.884], ["M9", 252.560, 159.084], ["M9", 252.560, 202.284],
-    ["M9", 263.360, 29.484], ["M9", 263.360, 72.684], ["M9", 263.360, 115.884],
-    ["M9", 263.360, 159.084], ["M9", 263.360, 202.284], ["M9", 274.160, 29.484],
-    ["M9", 274.160, 72.684], ["M9", 274.160, 115.884], ["M9", 274.160, 159.084],
-    ["M9", 274.160, 202.284], ["M9", 284.960, 29.484], ["M9", 284.960, 72.684],
-    ["M9", 284.960, 115.884], ["M9", 284.960, 159.084], ["M9", 284.960, 202.284],
+    ["M9", 4.160, 27.000], ["M9", 4.160, 70.200], ["M9", 4.160, 113.400],
+    ["M9", 4.160, 156.600], ["M9", 4.160, 199.800], ["M9", 14.960, 27.000],
+    ["M9", 14.960, 70.200], ["M9", 14.960, 113.400], ["M9", 14.960, 156.600],
+    ["M9", 14.960, 199.800], ["M9", 25.760, 27.000], ["M9", 25.760, 70.200],
+    ["M9", 25.760, 113.400], ["M9", 25.760, 156.600], ["M9", 25.760, 199.800],
+    ["M9", 36.560, 27.000], ["M9", 36.560, 70.200], ["M9", 36.560, 113.400],
+    ["M9", 36.560, 156.600], ["M9", 36.560, 199.800], ["M9", 47.360, 27.000],
+    ["M9", 47.360, 70.200], ["M9", 47.360, 113.400], ["M9", 47.360, 156.600],
+    ["M9", 47.360, 199.800], ["M9", 58.160, 27.000], ["M9", 58.160, 70.200],
+    ["M9", 58.160, 113.400], ["M9", 58.160, 156.600], ["M9", 58.160, 199.800],
+    ["M9", 68.960, 27.000], ["M9", 68.960, 70.200], ["M9", 68.960, 113.400],
+    ["M9", 68.960, 156.600], ["M9", 68.960, 199.800], ["M9", 79.760, 27.000],
+    ["M9", 79.760, 70.200], ["M9", 79.760, 113.400], ["M9", 79.760, 156.600],
+    ["M9", 79.760, 199.800], ["M9", 90.560, 27.000], ["M9", 90.560, 70.200],
+    ["M9", 90.560, 113.400], ["M9", 90.560, 156.600], ["M9", 90.560, 199.800],
+    ["M9", 101.360, 27.000], ["M9", 101.360, 70.200], ["M9", 101.360, 113.400],
+    ["M9", 101.360, 156.600], ["M9", 101.360, 199.800], ["M9", 112.160, 27.000],
+    ["M9", 112.160, 70.200], ["M9", 112.160, 113.400], ["M9", 112.160, 156.600],
+    ["M9", 112.160, 199.800], ["M9", 122.960, 27.000], ["M9", 122.960, 70.200],
+    ["M9", 122.960, 113.400], ["M9", 122.960, 156.600], ["M9", 122.960, 199.800],
+    ["M9", 133.760, 27.000], ["M9", 133.760, 70.200], ["M9", 133.760, 113.400],
+    ["M9", 133.760, 156.600], ["M9", 133.760, 199.800], ["M9", 144.560, 27.000],
+    ["M9", 144.560, 70.200], ["M9", 144.560, 113.400], ["M9", 144.560, 156.600],
+    ["M9", 144.560, 199.800], ["M9", 155.360, 27.000], ["M9", 155.360, 70.200],
+    ["M9", 155.360, 113.400], ["M9", 155.360, 156.600], ["M9", 155.360, 199.800],
+    ["M9", 166.160, 27.000], ["M9", 166.160, 70.200], ["M9", 166.160, 113.400],
+    ["M9", 166.160, 156.600], ["M9", 166.160, 199.800], ["M9", 176.960, 27.000],
+    ["M9", 176.960, 70.200], ["M9", 176.960, 113.400], ["M9", 176.960, 156.600],
+    ["M9", 176.960, 199.800], ["M9", 187.760, 27.000], ["M9", 187.760, 70.200],
+    ["M9", 187.760, 113.400], ["M9", 187.760, 156.600], ["M9", 187.760, 199.800],
+    ["M9", 198.560, 27.000], ["M9", 198.560, 70.200], ["M9", 198.560, 113.400],
+    ["M9", 198.560, 156.600], ["M9", 198.560, 199.800], ["M9", 209.360, 27.000],
+    ["M9", 209.360, 70.200], ["M9", 209.360, 113.400], ["M9", 209.360, 156.600],
+    ["M9", 209.360, 199.800], ["M9", 220.160, 27.000], ["M9", 220.160, 70.200],
+    ["M9", 220.160, 113.400], ["M9", 220.160, 156.600], ["M9", 220.160, 199.800],
+    ["M9", 230.960, 27.000], ["M9", 230.960, 70.200], ["M9", 230.960, 113.400],
+    ["M9", 230.960, 156.600], ["M9", 230.960, 199.800], ["M9", 241.760, 27.000],
+    ["M9", 241.760, 70.200], ["M9", 241.760, 113.400], ["M9", 241.760, 156.600],
+    ["M9", 241.760, 199.800], ["M9", 252.560, 27.000], ["M9", 252.560, 70.200],
+    ["M9", 252.560, 113.400], ["M9", 252.560, 156.600], ["M9", 252.560, 199.800],
+    ["M9", 263.360, 27.000], ["M9", 263.360, 70.200], ["M9", 263.360, 113.400],
+    ["M9", 263.360, 156.600], ["M9", 263.360, 199.800], ["M9", 274.160, 27.000],
+    ["M9", 274.160, 70.200], ["M9", 274.160, 113.400], ["M9", 274.160, 156.600],
+    ["M9", 274.160, 199.800],
 ]
 
 # ------------------------------------------------------------------
