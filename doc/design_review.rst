@@ -182,8 +182,8 @@ the run or test that covers it.
        clean checkout of that commit with an empty ``build/`` then runs
        ``make signoff`` without the record option, and the release run and
        the views run on that build.
-     - release record of 1.1, with the commit checked out and the verdict
-       line
+     - run 016 (``runs/016_release_1_1.rst``, sections 1 and 2): clean
+       checkout of ``94324cf``, SIGNOFF PASS, record 16 of 16
    * - RV-2
      - A gate behind a unit gate puts two gates in series, and gates that
        layout may not size or that sit at their tree's root leave late
@@ -194,7 +194,7 @@ the run or test that covers it.
        keep their hold multiplexers, and spread, insertion and enable slack
        are judged at the clock-tree stage.
      - clock-tree stage report (``build/cts/gates.txt``) and the enable-pin
-       table at SS and FF (``gate_pins.tsv``), run 015
+       table at SS and FF (``gate_pins.tsv``), run 015, section 4
    * - RV-3
      - Sign-off files a gate's enable and test checks as ordinary setup and
        hold and keeps five paths a group, so its worst gating slack can be
@@ -203,7 +203,7 @@ the run or test that covers it.
      - The flow's timing step reports every gate's enable pin (func, SS and
        FF) and test pin (shift) with worst slack and start point.
      - ``build/final/timing/gate_pins.tsv`` and ``timing_shift``, compared
-       with sign-off on the worst gate ends, run 015
+       with sign-off on the worst gate ends of run 016 (run 015, section 4)
    * - RV-4
      - The new outline moves every pin and changes size and chain lengths,
        so hand-written figures go stale and the abstract reads as a drop-in.
@@ -211,12 +211,13 @@ the run or test that covers it.
      - Every figure that follows the outline is taken again from the 1.1
        run, and the integration notes call the abstract a new footprint
        with the same pin sequence.
-     - views run and parent read-back of 1.1, document diff in the release
-       record
+     - views and parent read-back of run 016, pin shift against 1.0 in
+       ``doc/integration.rst`` section 1; the port-budget sign-off table
+       there is still run 014's (open, README section 3)
    * - RV-5
      - DRC window coverage counted across several layouts uses 1.0's die
        for the window grid.
      - medium
      - Draws only on the final GDS of 1.1, each keyed to its checksum, with
        the new die, and the count restarted on any layout change.
-     - coverage table in the release record
+     - run 016, section 4: 134 of 667 windows on one GDS; the rest open

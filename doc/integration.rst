@@ -10,12 +10,33 @@ Ogee-WPE integration notes
 1. Block
 ========
 
-``ogee_wpe`` is delivered as a hardened block of release 1.0 (commit
-``42a71d2``, run 014, built from ``2a1cc69``). The die is 287.28 x 231.12 um, with the core 282.96 x
-226.80 um inside a 2.16 um margin. Signals use M1 to M7 and every third M7
+``ogee_wpe`` is delivered as a hardened block of release 1.1 (commit
+``94324cf``, run 016). The die is 284.256 x 226.800 um, with the core
+279.936 x 222.480 um inside a 2.16 um margin. Signals use M1 to M7 and every third M7
 track is left free over the whole block. M8 and M9 carry the supplies, and the
-supply pins ``VDD`` and ``VSS`` are straps on M9. The block holds 77,807
-standard cells of RVT and LVT flavours and 22 SRAM macros.
+supply pins ``VDD`` and ``VSS`` are straps on M9. The block holds 72,347
+standard cells of RVT and LVT flavours (sign-off's count of run 016, 52,089
+synthesized) and 22 SRAM macros.
+
+Release 1.1 is a new footprint. Its outline follows the specification's rule
+from the gated netlist, and the abstract shrinks from release 1.0's 287.28 x
+231.12 um to 284.256 x 226.800 um. The order of the pins along each edge is
+unchanged, but the pins move with the outline: ``scripts/pin_shift.py`` on
+the two abstracts, each built by ``make views`` from a clean checkout
+(``42a71d2`` and ``94324cf``) on the same machine, gives the shift of each
+edge's pins along that edge.
+
+=====  ====  =======================================
+Edge   Pins  Shift along the edge, 1.0 to 1.1
+=====  ====  =======================================
+north  294   -3.744 um (every pin)
+south  66    +19.584 um (every pin)
+west   89    -3.936 um (every pin)
+east   18    0 um
+=====  ====  =======================================
+
+A parent that placed release 1.0 must move its wires to these pins and
+re-time the boundary on the 1.1 models.
 
 2. Hand-off views
 =================
@@ -46,7 +67,7 @@ because a model written with several corners loaded takes the slow
 clock-to-output at the fast corner and hides hold misses at the top. The
 models are written without a driving cell on the input ports, since that
 cell's delay would count into every arc. Their clock arcs include the block's
-own tree (insertion 356 ps at SS, run 014).
+own tree (insertion 329 ps at SS, run 016; 356 ps at release 1.0).
 
 The written constraints stand alone: ``scripts/check_sdc_view.py`` holds each
 one to its mode's clocks and held ports, a minimum and a maximum delay on every
@@ -55,7 +76,7 @@ port delays count from one of the block's own register clock pins, the one
 nearest the mean clock arrival at the registers.
 
 ``make views`` also reads the abstract and each model back in a parent netlist
-that holds one instance of ``ogee_wpe`` (``flow/parent.tcl``). In run 014 the
+that holds one instance of ``ogee_wpe`` (``flow/parent.tcl``). In run 016 the
 abstract's 467 signal pins and each model's pins agreed, and the boundary was
 timed on the block's functional constraints with ideal parent clocks (section
 5).
@@ -128,7 +149,9 @@ AHB-Lite          west   1.25 ns  +632.4 / +915.8       +15.9 / +76.2
 scan, shift mode  east   3 ns     +6,525.3 / +6,359.9   +37.4 / +116.1
 ================  =====  =======  ====================  ==================
 
-The table below gives the boundary as the parent read-back of run 014 sees
+The sign-off slack in the table above is run 014's (release 1.0); it was not
+taken again for release 1.1. The table below gives the boundary as the parent
+read-back of run 016 (release 1.1) sees
 it: each corner's model in a parent netlist, on the block's functional
 constraints without derates, with ideal clocks at the block's clock pins. These
 figures count from the block's pins rather than from its mean register
@@ -141,14 +164,14 @@ The slack is in ps, the worst over each interface.
 ===============  =========  ========  ========  ========  =======  =======  =======
 Interface        Direction  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ===============  =========  ========  ========  ========  =======  =======  =======
-reference cache  input      +205.3    +338.5    +408.2    +166.2   +113.1   +84.1
-reference cache  output     +323.6    +428.0    +485.5    +242.2   +162.4   +116.6
-result stream    input      +311.0    +429.2    +490.7    +193.4   +127.2   +94.3
-result stream    output     +493.8    +560.0    +601.0    +141.7   +94.1    +66.3
-AHB-Lite         input      +660.2    +848.1    +947.7    +44.4    +27.2    +15.5
-AHB-Lite         output     +932.8    +1,033.5  +1,088.6  +189.5   +123.0   +85.6
-scan             input      +1,333.0  +1,455.3  +1,523.3  +286.1   +200.9   +148.4
-scan             output     +1,141.3  +1,328.7  +1,429.0  +544.0   +375.0   +271.4
+reference cache  input      +239.1    +358.8    +413.7    +175.9   +125.4   +94.3
+reference cache  output     +328.2    +441.3    +501.1    +241.0   +160.0   +117.0
+result stream    input      +320.3    +432.3    +492.7    +217.7   +155.4   +116.6
+result stream    output     +487.6    +563.6    +605.1    +155.3   +99.8    +71.6
+AHB-Lite         input      +629.7    +826.0    +929.9    +51.5    +31.5    +18.4
+AHB-Lite         output     +965.5    +1,049.8  +1,097.4  +173.0   +111.2   +76.7
+scan             input      +1,376.5  +1,478.6  +1,536.0  +257.8   +183.7   +136.7
+scan             output     +1,154.5  +1,341.4  +1,443.0  +529.6   +362.7   +263.1
 ===============  =========  ========  ========  ========  =======  =======  =======
 
 No parent design has yet timed the block in place, balanced its own tree to
@@ -159,8 +182,9 @@ route.
 =========================
 
 Every third M7 track is left free of the block's metal over the whole die,
-1,497 tracks in all, for the chip's video buses. The LEF abstract blocks each
-used layer over the block, with M7 open on those tracks: 1,496 strips keep a
+1,481 tracks in all in release 1.1 (1,497 at release 1.0), for the chip's
+video buses. The LEF abstract blocks each
+used layer over the block, with M7 open on those tracks: 1,481 strips keep a
 wire's spacing from each reserved track (``flow/abstract_tracks.py``), and
 ``scripts/check_reserved_tracks.py --lef`` holds the abstract to the same
 tracks as the routed DEF. M8 and M9 are the block's supply straps and are not
@@ -172,11 +196,11 @@ available to the top.
 The block's supply pins are ``VDD`` and ``VSS`` straps on M9, 1.6 um wide,
 each rail every 10.8 um. The static drop was analysed with the parent's feed
 reaching each M9 strap every 43.2 um along its length (four mesh pitches), at
-the power of the sustained workload. Run 014 gives 1.11% (7.75 mV) on VDD and
-1.53% (10.7 mV) on VSS, of the 3% per rail that the specification allows the whole
+the power of the sustained workload. Run 016 gives 1.16% (8.14 mV) on VDD and
+1.64% (11.5 mV) on VSS (release 1.0: 1.11% and 1.53%), of the 3% per rail that the specification allows the whole
 chain. The drops of the levels add, so the top's grid and package together
 must stay within the remainder, and a coarser feed than 43.2 um raises the
-block's share. The workload power is 160.5 mW at TT (run 014). Both figures rest
+block's share. The workload power is 154.3 mW at TT (run 016; 160.5 mW at release 1.0). Both figures rest
 on the SRAMs' typical-only models and the specification's macro powers (3 mW
 for each 256x64, 5 mW for each 256x128 or 64x256, 1 mW for each 64x28), so they
 are estimates.

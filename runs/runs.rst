@@ -33,6 +33,8 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 013a  4c25d40  timing checks   +63.9   0       +15.0  0         --      --          013_closure
 013b  94b52d4  timing checks   +63.9   0       +14.9  0         --      11,324 um2  013_closure
 014   2a1cc69  sign-off        +63.9   0       +14.9  0         0       11,324 um2  014_release
+015   8cd0c24  final           +74.8   0       +15.0  --        --      --          015_clock_gating
+016   94324cf  sign-off        +74.8   0       +15.0  0         0       10,844 um2  016_release_1_1
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -54,6 +56,15 @@ layout is the release's. Row 014 is release 1.0: a clean checkout of
 names release 1.0: ``2a1cc69`` holds run 012's record, so ``make signoff``
 without the record option fails the record check on a clean checkout of it.
 
-``runs/signoff.csv`` holds the main figures of run 014, written by the
+Row 015 is the working build of the clock-gating change (commit
+``8cd0c24``'s layout) in the flow's own final timing; its ``make signoff
+SIGNOFF_RECORD=--record`` wrote the record that ``94324cf`` holds. Row 016
+is release 1.1: a clean checkout of ``94324cf`` with an empty ``build/``,
+``make signoff`` without the record option, ``signoff run --release`` and
+``make views``. Run 015's record was written on an earlier machine; run 016's
+sign-off held all 16 recorded figures, and its final DEF and GDS are byte for
+byte those of a rebuild of the working build on the release machine.
+
+``runs/signoff.csv`` holds the main figures of run 015, written by the
 sign-off command (``make signoff SIGNOFF_RECORD=--record``); its record
 check holds later runs to them.
