@@ -93,9 +93,9 @@ figure = "bench_strip_cycles"       # FIGURE strip_cycles, sustained workload
 max    = 75000
 
 # ------------------------------------------------------------------
-# Outline, frozen with the RTL
+# Outline, from the clock-gated netlist
 # ------------------------------------------------------------------
 
 [[goal]]
-figure = "die_area_um2"             # 1.25:1 at 52% start utilization: die 287.28 x 231.12 um
-max    = 66400
+figure = "die_area_um2"             # 1.25:1 at 52% start utilization: die 284.256 x 226.800 um
+max    = 64470
