@@ -467,6 +467,56 @@ spacing from every reserved track. The M5 straps run across the macros onto thei
 pins. At the usual 5.4 um M5 pitch the drop reached 9.2%, against the 3%
 limit.
 
+10.1 Spare cells
+----------------
+
+Spare cells in the base layers let a late functional fix be made in the metal
+layers alone. They stand in islands of one fixed mix, chosen for the fixes that
+control logic of this kind needs: a changed enable, select or decode, a new
+register bit, and a stronger driver for a rerouted net. The table gives one
+island.
+
+============  ======================  =====  ==========================================
+Kind          Cell                    Count  Use
+============  ======================  =====  ==========================================
+Inverter      INVx2, LVT              3      polarity of a term, a flop's QN
+NAND2, NOR2   NAND2xp5, NOR2xp33, LVT 2 + 2  AND and OR terms, decodes
+AOI21, OAI21  AOI21xp5, OAI21xp5, LVT 2 + 2  hold-or-load terms of a register bit
+AOI22         AOI22xp5, LVT           1      a 2:1 select with one inverter
+XOR2          XOR2xp5, LVT            1      a compare or parity bit
+Buffer        BUFx4, LVT              1      drive for a long new net
+Scan flop     SDFHx1, RVT             1      a new register bit, of the chains' type
+Tie           TIELOx1, RVT            1      holds every input of the island low
+============  ======================  =====  ==========================================
+
+The logic spares are LVT, so that one can take the place of a cell on a core
+clock path without losing speed. An island is one row 5.292 um wide with the
+tie first, and holds 15 spares and 10.3 um2 of cells.
+
+Islands stand on a square grid of 32.4 um pitch across the core, so that no
+point lies more than 32.4 / sqrt(2) = 22.9 um from a grid point. Each grid
+point takes the nearest free site within half a pitch. Free sites lie outside
+every memory and its 1.08 um halo, outside a 4 um strip along each memory's
+pin edge, outside every placement blockage, and wholly inside or outside each
+placement region. The strip is narrower than a 14 um pin channel, because the
+moment lanes and the fit lanes are placed in pin channels and need spares
+among them. After the first placement, a register that is still more than
+24 um from an island gets an island at the free site nearest to it. Every
+register must lie within 25 um of the centre of a whole island on the final
+layout (``scripts/spare_distance.py``).
+
+The islands are placed after the timing-driven global placement, after the
+scan chains are stitched, so that no spare flop joins a chain. Every island
+cell is FIXED, and an island inside a placement region joins that region,
+because the detailed placer moves every cell that is not a member out of it.
+The logic spares and the tie nets are dont_touch. The spare flops are not,
+because the clock-tree builder stops on a dont_touch flop; their clock,
+scan-enable, scan-in and data pins are tied, so they are no sink of a clock
+tree. Every stage of the flow checks before it saves its database that every
+island is whole and that each spare has its own cell, every input on its tie
+and no output read. The scan and floorplan checks leave out the spare flops
+whose clock is still tied, and print how many they left out.
+
 11. Timing budget
 =================
 

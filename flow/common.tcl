@@ -118,6 +118,7 @@ proc instances_of {master {pattern *}} {
 # --------------------------------------------------------------------------
 proc save_stage {folder} {
   global design
+  check_spares
   file mkdir $folder
   write_db $folder/$design.odb
   write_def $folder/$design.def
@@ -209,4 +210,87 @@ proc place_gates_by_loads {} {
   }
   puts [format "gates: %d clock gates placed at the centre of their flops, %.1f um moved on average, %.1f um at most" \
     $moved [expr {$moved ? $total / $moved : 0}] $furthest]
+}
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# One island: kind, master and count.  The tie cell feeds every input.
+set spare_mix {
+  inv    INVx2_ASAP7_75t_L     3
+  nand2  NAND2xp5_ASAP7_75t_L  2
+  nor2   NOR2xp33_ASAP7_75t_L  2
+  aoi21  AOI21xp5_ASAP7_75t_L  2
+  oai21  OAI21xp5_ASAP7_75t_L  2
+  aoi22  AOI22xp5_ASAP7_75t_L  1
+  xor2   XOR2xp5_ASAP7_75t_L   1
+  buf    BUFx4_ASAP7_75t_L     1
+  flop   SDFHx1_ASAP7_75t_R    1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
+proc spare_islands {} {
+  set property [odb::dbIntProperty_find [block] spare_islands]
+  if {$property eq "NULL"} {
+    return 0
+  }
+  return [$property getValue]
+}
+
+# Every island whole, each spare of its own master, every input on its
+# island's tie and no output read, but for those a change has used
+# (spare_used).  A repair stage that sizes, removes or
+# uses a spare stops the flow here.
+proc check_spares {} {
+  global spare_mix spare_tie
+  set islands [spare_islands]
+  if {!$islands} {
+    return
+  }
+  set faults {}
+  set cells 0
+  for {set island 0} {$island < $islands} {incr island} {
+    set prefix [format spare_%02d $island]
+    set tie [[block] findInst ${prefix}_tie]
+    set tie_net [[block] findNet ${prefix}_tie]
+    if {$tie eq "NULL" || $tie_net eq "NULL" || [[$tie getMaster] getName] ne $spare_tie} {
+      lappend faults "$prefix tie missing or changed"
+      continue
+    }
+    foreach {kind master count} $spare_mix {
+      for {set index 0} {$index < $count} {incr index} {
+        set name ${prefix}_${kind}_$index
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+          lappend faults "$name missing"
+          continue
+        }
+        incr cells
+        if {[info exists ::spare_used] && [dict exists $::spare_used $name]} {
+          continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+          lappend faults "$name is [[$inst getMaster] getName]"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+              lappend faults "$name [[$iterm getMTerm] getName] is read"
+            }
+          } elseif {$net eq "NULL" || [$net getName] ne [$tie_net getName]} {
+            lappend faults "$name [[$iterm getMTerm] getName] is off its tie"
+          }
+        }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "spares: [llength $faults] faults, first [lindex $faults 0]"
+  }
+  set used [expr {[info exists ::spare_used] ? [dict size $::spare_used] : 0}]
+  puts "spares: $islands islands, $cells spare cells in place, [expr {$cells - $used}] unsized and unused"
 }

@@ -42,6 +42,16 @@ export SCAN_CHAINS_AHB       := 1
 export SCAN_ENABLE_CYCLES    := 6
 
 # --------------------------------------------------------------------------
+# Spare cells (um): islands on a square grid, so that no point of the core
+# lies more than pitch / sqrt(2) = 22.9 um from a grid point; a register
+# still beyond the reach after the first placement gets an island of its own.
+# Islands keep clear of each memory's pin edge by the clearance.
+# --------------------------------------------------------------------------
+export SPARE_PITCH           := 32.4
+export SPARE_REACH           := 24
+export SPARE_PIN_CLEARANCE   := 4
+
+# --------------------------------------------------------------------------
 # Placement and repair
 # --------------------------------------------------------------------------
 export PLACE_DENSITY         := 0.60

@@ -19,6 +19,7 @@ source $flow_dir/scan_stitch.tcl
 # Timing-driven placement and repair
 # --------------------------------------------------------------------------
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed 1
+source $flow_dir/spares.tcl
 place_gates_by_loads
 estimate_parasitics -placement
 repair_design

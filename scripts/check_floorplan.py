@@ -20,6 +20,7 @@ ORIENT_MY = "FN"
 GRID = 0.001
 TOLERANCE = 0.0015
 RESET_SYNCS = ("u_core_reset.", "u_ahb_reset.")
+SPARE = re.compile(r"^\\?spare_\d+_")
 CLOCK_PORTS = ("clk_core", "clk_ahb")
 
 
@@ -422,6 +423,29 @@ def check_keepouts(design, masters, settings, boxes, failures, stage):
                 intruders.append(name)
                 break
     failures.check(not intruders, f"no cell within {halo} um of a macro", f"{len(intruders)}, such as {intruders[:3]}")
+
+    # Spare islands also keep clear of each macro's pin edge
+    clearance = float(settings["SPARE_PIN_CLEARANCE"])
+    spares = [n for n in design["components"] if SPARE.match(n)]
+    in_channels = []
+    for name in spares:
+        component = design["components"][name]
+        if component["x"] is None:
+            continue
+        width, height = masters[component["master"]]["size"]
+        cell = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        for macro, box in boxes.items():
+            if design["components"][macro]["orient"] == ORIENT_MY:
+                strip = (box[2], box[1] - halo, box[2] + clearance, box[3] + halo)
+            else:
+                strip = (box[0] - clearance, box[1] - halo, box[0], box[3] + halo)
+            if (overlap(cell[0], cell[2], strip[0], strip[2]) > TOLERANCE
+                    and overlap(cell[1], cell[3], strip[1], strip[3]) > TOLERANCE):
+                in_channels.append(name)
+                break
+    if spares:
+        failures.check(not in_channels, f"no spare cell within {clearance:g} um of a macro's pin edge",
+                       f"{len(in_channels)} of {len(spares)}, such as {in_channels[:3]}")
     if stage == "place":
         unplaced = [n for n, c in design["components"].items() if c["x"] is None]
         failures.check(not unplaced, "every instance placed", f"{len(unplaced)}, such as {unplaced[:3]}")
@@ -559,6 +583,11 @@ def check_chains(design, masters, settings, failures):
 
     scan = {n for n, c in components.items() if c["master"].startswith("SDF")}
     plain = {n for n, c in components.items() if c["master"].startswith(("DFF", "DHL", "DLL"))}
+
+    # Spare flops whose clock is still tied are no part of scan
+    spares = {n for n in scan if SPARE.match(n) and clock_of(n) is None}
+    scan -= spares
+    print(f"      {len(spares)} unused spare flops excluded")
     failures.check(scan, "scan flops present")
     stray = sorted(n for n in plain if not n.startswith(RESET_SYNCS))
     failures.check(not stray, "every flop but the reset synchronizers is a scan flop", " ".join(stray[:3]))

@@ -27,6 +27,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 RESET_SYNC = re.compile(r"^\\?u_(core|ahb)_reset\.")
+SPARE = re.compile(r"^\\?spare_\d+_")
 
 
 def read_netlist(path):
@@ -144,6 +145,11 @@ def main():
     if twice:
         print(f"scan_chains: FAIL, {len(twice)} flops on two chains ({twice[0]})")
         failed = True
+    # Spare flops that no change has used are on no chain
+    spares = sorted(name for name in scan_flops - set(placed) if SPARE.match(name))
+    if spares:
+        print(f"scan_chains: {len(spares)} unused spare flops excluded")
+        scan_flops -= set(spares)
     if not failed:
         missing = sorted(scan_flops - set(placed))
         if missing:
