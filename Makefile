@@ -91,7 +91,7 @@ $(FLOORPLAN): $(NETLIST) flow/floorplan.tcl $(OUTLINE) flow/macros.tcl flow/bloc
 # --------------------------------------------------------------------------
 place: $(PLACED)
 
-$(PLACED): $(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(PLACED): $(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
 	FLOORPLAN_DB=$(FLOORPLAN) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/place \
 	  $(call run_layout,flow/place.tcl,$(LOGS)/place.log)
@@ -147,10 +147,12 @@ $(ROUTED): $(GROUTED) flow/route.tcl flow/clocked.tcl $(FLOW_COMMON)
 # resistances that sign-off uses, read before the constraints
 # --------------------------------------------------------------------------
 $(BUILD)/%/$(DESIGN_NAME).spef: $(BUILD)/%/$(DESIGN_NAME).odb flow/extract.tcl
+	@mkdir -p $(dir $(LOGS)/extract_$*.log)
 	STAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def SPEF=$@ \
 	  $(call run_extract,flow/extract.tcl,$(LOGS)/extract_$*.log)
 
 $(BUILD)/%/timing/corners.txt: $(BUILD)/%/$(DESIGN_NAME).odb $(BUILD)/%/$(DESIGN_NAME).spef flow/timing.tcl tools/timer.tcl flow/clocked.tcl $(FLOW_COMMON)
+	@mkdir -p $(dir $(LOGS)/timing_$*.log)
 	STAGE_DB=$(BUILD)/$*/$(DESIGN_NAME).odb SPEF=$(BUILD)/$*/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
 	  STAGE_DIR=$(BUILD)/$*/timing ENDPOINTS=$(ENDPOINTS) \
 	  $(call run_layout,flow/timing.tcl,$(LOGS)/timing_$*.log)
@@ -272,10 +274,13 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.
 	python3 scripts/check_targets.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/report.json \
 	  --floorplan $(BUILD)/floorplan/check.txt --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
 	  --max-skew $(TARGET_SKEW) --max-latency $(TARGET_LATENCY) --port-distance $(TARGET_PORT_DISTANCE)
+	python3 scripts/spare_distance.py $(BUILD)/final/$(DESIGN_NAME).def --lef $(TECH_LEFS) --mix $(SPARE_MIX) \
+	  --max $(SPARE_DISTANCE)
 	$(MAKE) scan-gate-fault SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v SCAN_DIR=$(BUILD)/scan_final \
 	  SCAN_FAULT_DIR=$(BUILD)/scan_final_gate_fault
 	$(MAKE) xprop
 	test ! -f $(BUILD)/signoff/full/failed
+	$(MAKE) eco1-signoff
 
 # --------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, LEF abstract, SPEF, Liberty per corner, SDC
@@ -368,9 +373,18 @@ $(BUILD)/place/$(DESIGN_NAME).png: $(PLACED) flow/image.tcl
 	IMAGE_DEF=$(BUILD)/place/$(DESIGN_NAME).def IMAGE_PNG=$@ \
 	  $(call run_picture,flow/image.tcl,$(LOGS)/image.log)
 
+# One spare island, as flow/common.tcl builds it; every register within
+# SPARE_DISTANCE um of a whole island's centre
+SPARE_MIX      := tie=1 inv=3 nand2=2 nor2=2 aoi21=2 oai21=2 aoi22=1 xor2=1 buf=1 flop=1
+SPARE_DISTANCE := 25
+
 check: $(PLACED)
 	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/place/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN_NAME).def --stage place
+	python3 scripts/spare_distance.py $(BUILD)/place/$(DESIGN_NAME).def --lef $(TECH_LEFS) --mix $(SPARE_MIX) \
+	  --max $(SPARE_DISTANCE)
+	! python3 scripts/spare_distance.py $(BUILD)/place/$(DESIGN_NAME).def --lef $(TECH_LEFS) --mix $(SPARE_MIX) \
+	  --max 1
 
 # --------------------------------------------------------------------------
 # Equivalence: synthesized and placed netlists against the RTL
@@ -405,7 +419,8 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 TEST_JOBS ?= 3
 
 test:
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function place
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function place \
+	  function-eco1 eco1-xprop
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-gate-fault equiv early
 
 model-test:
@@ -434,6 +449,7 @@ script-test:
 	python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --chains 1
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate u_bank.missing
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate 'u_bank.clockgate$$_2'
+	! python3 scripts/eco_design.py design.json --copy tests/cases --case done_mask -o /dev/null
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -447,7 +463,7 @@ early: $(PLACED)
 # --------------------------------------------------------------------------
 SCAN_DIR     ?= $(BUILD)/scan
 SCAN_CHAINS  := $(shell expr $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_AHB))
-XPROP_DIR    := $(BUILD)/xprop
+XPROP_DIR    ?= $(BUILD)/xprop
 SRAM_DIR     := $(BUILD)/sram
 SRAM_RTL     := $(filter rtl/wpe_sram_%,$(RTL))
 SRAM_BAD     := tests/cases/wpe_sram_256x64_unheld.sv
@@ -468,14 +484,23 @@ SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN_NAME).v
 
 # The kit models its RVT cells only, and each LVT cell behaves as its RVT
 # twin, so every model file is used twice, the second time under LVT names.
-scan-sim: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv $(MACRO_MODELS)
-	@mkdir -p $(SCAN_DIR)/cells
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --plusargs $(SCAN_DIR)/chains.f
+SIM_CELLS := $(BUILD)/sim_cells
+
+.PHONY: sim-cells
+sim-cells: $(SIM_CELLS)/done
+
+$(SIM_CELLS)/done:
+	@mkdir -p $(SIM_CELLS)
 	for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
-	  cp $$model $(SCAN_DIR)/cells/ && \
-	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_DIR)/cells/lvt_$$(basename $$model) || exit 1; \
+	  cp $$model $(SIM_CELLS)/ && \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SIM_CELLS)/lvt_$$(basename $$model) || exit 1; \
 	done
-	printf '%s\n' $(SCAN_DIR)/cells/*.v $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	touch $@
+
+scan-sim: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv $(MACRO_MODELS) $(SIM_CELLS)/done
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --plusargs $(SCAN_DIR)/chains.f
+	printf '%s\n' $(SIM_CELLS)/*.v $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
 	  > $(SCAN_DIR)/files.f
 	$(call run_simulation,$(SCAN_DIR)/files.f,$(SCAN_DIR)/chains.f,scan_shift_tb,$(SIM_SEED),$(SCAN_DIR)/run.log)
 	grep "^scan shift:" $(SCAN_DIR)/run.log
@@ -505,10 +530,13 @@ scan-gate-fault: scan-sim scripts/tie_gate_test_pin.py
 	diff $(SCAN_FAULT_DIR)/expected.txt $(SCAN_FAULT_DIR)/failed.txt
 	@echo "scan gate fault: pass, failing chains $$(cat $(SCAN_FAULT_DIR)/failed.txt)"
 
-xprop: design.json $(RTL) tb/xprop_tb.sv $(MACRO_MODELS)
+XPROP_SOURCES ?= $(RTL)
+XPROP_BENCH   ?= tb/xprop_tb.sv
+
+xprop: design.json $(XPROP_SOURCES) $(XPROP_BENCH) $(MACRO_MODELS)
 	@mkdir -p $(XPROP_DIR)
-	printf '%s\n' $(RTL) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  tb/xprop_tb.sv > $(XPROP_DIR)/files.f
+	printf '%s\n' $(XPROP_SOURCES) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(XPROP_BENCH) > $(XPROP_DIR)/files.f
 	$(call run_simulation,$(XPROP_DIR)/files.f,,xprop_tb,$(SIM_SEED),$(XPROP_DIR)/run.log)
 	grep "^xprop:" $(XPROP_DIR)/run.log
 	grep -q "^xprop: pass" $(XPROP_DIR)/run.log
@@ -617,3 +645,8 @@ $(LANES_DIR)/%/synth/gates.txt: $(LANES_DIR)/%/ogee_wpe.sv $(TECH) design.json $
 	@mkdir -p $(LOGS) $(@D)
 	$(call run_synthesis,$(TECH),$(SDC_FUNC),$(@D),$(DESIGN_NAME),$(patsubst rtl/ogee_wpe.sv,$<,$(RTL)),$(LOGS)/synth_lanes_$*.log)
 	python3 scripts/clock_gates.py $(@D)/$(DESIGN_NAME).v | grep -v "^test pin" > $@
+
+# --------------------------------------------------------------------------
+# ECO 1 on the base's final database
+# --------------------------------------------------------------------------
+include eco/eco1/eco1.mk

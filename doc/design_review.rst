@@ -221,3 +221,70 @@ the run or test that covers it.
      - Draws only on the final GDS of 1.1, each keyed to its checksum, with
        the new die, and the count restarted on any layout change.
      - run 016, section 4: 134 of 667 windows on one GDS; the rest open
+
+3. Findings on the spare-cell and ECO plan of release 1.2
+=========================================================
+
+The plan for release 1.2 (spare cells in the base layers and ECO 1, a metal-only
+change that adds DONE_MASK) was read against the requirements and release 1.1
+before the work. Each row gives the finding, its severity, the rule now in the
+flow and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RW-1
+     - Spares placed after global placement and all set dont_touch, spare
+       flops included, stop the clock-tree builder on a dont_touch flop, so
+       the base never reaches routing and ECO 1 has no start database.
+     - high
+     - Logic spares and tie nets are dont_touch. Spare flops stay free, with
+       clock, scan enable, scan input and data tied. Every stage checks
+       before it saves that every spare is still there, unsized and unused.
+     - the base's clock-tree stage and the spare check of every stage in
+       run 017 (``spares: 58 islands, 870 spare cells``)
+   * - RW-2
+     - ``tb/xprop_tb.sv`` also expects ID ``0x57504501``. On ECO 1's patched
+       RTL it fails and stops ``make signoff``, or, left on ``rtl/``, it gives
+       ECO 1 no four-state evidence.
+     - high
+     - The test patch in ``eco/eco1`` covers every test that reads ID and
+       adds a reset check of DONE_MASK to the four-state run, which runs on
+       the patched copy for ECO 1. The spares' own evidence comes from the
+       gate-level benches.
+     - ``make eco1-xprop`` in ``make signoff`` and ``make test``
+   * - RW-3
+     - A configuration under a name with no locked limits file passes the
+       lock check with only its files checked, so nothing holds the ECO to
+       the block's limits.
+     - medium
+     - The locked ``signoff/ogee_wpe_eco1.limits.toml`` includes the block's
+       limits, and ECO 1's configuration is named ``ogee_wpe_eco1`` and
+       includes it.
+     - the lock check of ECO 1's runs (``make function-eco1`` in CI, 3 of 3
+       items)
+   * - RW-4
+     - Spare islands outside the west placement region are moved out of it
+       by the detailed placer, which leaves the AHB registers over 30 um
+       from an island.
+     - medium
+     - An island inside a region joins it and is FIXED. The distance from
+       every register to the nearest whole island is measured on the final
+       DEF.
+     - ``scripts/spare_distance.py`` on the base's final DEF in run 017
+   * - RW-5
+     - The plan had the patched bench fail on the base on exactly the new
+       and ID checks, but with DONE_MASK at 0 the new reset, read-back and
+       interrupt checks pass on the base.
+     - medium
+     - The checks that must fail on the base are those that read ID or need
+       DONE_MASK at 1 (``eco/eco1/base_failures.txt``), and every other new
+       check must pass there.
+     - ``make eco1-base-bench`` on the base's final netlist, and sign-off's
+       gate-level bench on ECO 1's final netlist, run 017

@@ -183,8 +183,9 @@ and ignores writes. The table lists the registers.
 ======  ============  ====  ==========  ==========================================
 Offset  Name          Type  Reset       Fields
 ======  ============  ====  ==========  ==========================================
-0x00    ID            RO    0x57504501  block identity and version
-0x04    CTRL          RW    0x0         [0] START (write 1, reads 0), [1] IRQ_EN
+0x00    ID            RO    0x57504502  block identity, low byte revision
+0x04    CTRL          RW    0x0         [0] START (write 1, reads 0), [1] IRQ_EN,
+                                        [2] DONE_MASK
 0x08    STATUS        mix   0x0         [0] BUSY, [1] DONE, [2] ABORTED,
                                         [3] REJECTED, [4] CORE_RESET
 0x0C    JOB           job   0x0         [1:0] QUADRANT, [5:2] REFERENCE, [6] PASS,
@@ -199,8 +200,26 @@ Offset  Name          Type  Reset       Fields
 ======  ============  ====  ==========  ==========================================
 
 STATUS bits DONE, ABORTED and REJECTED are sticky and cleared by writing 1.
-BUSY and CORE_RESET are read only. ``ahb_irq`` is IRQ_EN and (DONE or ABORTED
-or REJECTED). A job with ``FIRST_STRIP + STRIP_COUNT`` over 34 is rejected.
+BUSY and CORE_RESET are read only. ``ahb_irq`` is IRQ_EN and ((DONE and not
+DONE_MASK) or ABORTED or REJECTED). A job with ``FIRST_STRIP + STRIP_COUNT``
+over 34 is rejected.
+
+DONE_MASK lets firmware that follows jobs on the result stream take interrupts
+for errors alone, without clearing DONE after every job. DONE is still set and
+read in STATUS while it is masked. DONE_MASK is written and read exactly as
+IRQ_EN: every CTRL write that completes with OKAY loads both, a CTRL write
+refused with ERROR loads neither, and a read of CTRL in the cycle after a write
+sees the written value. With DONE_MASK at 0 the block behaves as revision 1.
+
+The low byte of ID is the revision. The table lists the revisions.
+
+========  ==========  ===========================================
+Release   ID          Change
+========  ==========  ===========================================
+1.0, 1.1  0x57504501  first revision
+1.2       0x57504502  CTRL[2] DONE_MASK, made in the metal layers
+                      on the spare cells of the 1.2 base layers
+========  ==========  ===========================================
 
 5. Simultaneous events
 ======================
@@ -214,6 +233,10 @@ Case                                        Outcome
 Write to JOB, SEARCH or FIT while BUSY      ERROR response, register unchanged
 START while BUSY                            ERROR response, no second job
 Write 1 to a STATUS bit as it is set        the bit stays set
+CTRL write of DONE_MASK = 1 while DONE is   ``ahb_irq`` falls at the end of the
+set                                         write's data phase unless ABORTED or
+                                            REJECTED is set
+DONE sets while DONE_MASK is 1              DONE reads 1, ``ahb_irq`` unchanged
 START while CORE_RESET reads 1              no job, ABORTED set (software waits for
                                             CORE_RESET to read 0, about two AHB
                                             cycles after the core reset ends)
