@@ -284,10 +284,13 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.
 
 # --------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, LEF abstract, SPEF, Liberty per corner, SDC
-# per mode, from the final database.  Each timing model is written in a
-# session of its own corner, from constraints without the port driving cell.
+# per mode, from ECO 1's database, which is the design handed off.  Each
+# timing model is written in a session of its own corner, from constraints
+# without the port driving cell.
 # --------------------------------------------------------------------------
 VIEWS        := $(BUILD)/views
+VIEW_SOURCE  := $(BUILD)/eco1/final
+VIEW_DB      := $(VIEW_SOURCE)/$(DESIGN_NAME).odb
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_FILES   := $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).lef \
@@ -320,30 +323,30 @@ $(VIEWS)/parent/%.tsv: $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME).lef
 	CORNER=$* VIEWS_DIR=$(VIEWS) PARENT_NETLIST=$(VIEWS)/parent/$(DESIGN_NAME)_parent.v SDC=$(SDC_FUNC) OUT=$@ \
 	  $(call run_layout,flow/parent.tcl,$(LOGS)/views_parent_$*.log)
 
-$(VIEWS)/$(DESIGN_NAME).gds: $(GDS)
+$(VIEWS)/$(DESIGN_NAME).gds: $(VIEW_SOURCE)/$(DESIGN_NAME).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_NAME).v: $(FINAL)
+$(VIEWS)/$(DESIGN_NAME).v: $(VIEW_DB)
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final/$(DESIGN_NAME).v $@
+	cp $(VIEW_SOURCE)/$(DESIGN_NAME).v $@
 
 # Every used layer blocked, then the reserved tracks opened and checked
-$(VIEWS)/$(DESIGN_NAME).lef: $(FINAL) flow/views.tcl flow/abstract_tracks.py scripts/check_reserved_tracks.py
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEW_DB) flow/views.tcl flow/abstract_tracks.py scripts/check_reserved_tracks.py
 	@mkdir -p $(LOGS) $(VIEWS)
-	VIEW=lef VIEW_FILE=$(VIEWS)/blocked.lef FINAL_DB=$(FINAL) \
+	VIEW=lef VIEW_FILE=$(VIEWS)/blocked.lef FINAL_DB=$(VIEW_DB) \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_lef.log)
-	python3 flow/abstract_tracks.py $(VIEWS)/blocked.lef $(BUILD)/final/$(DESIGN_NAME).def \
+	python3 flow/abstract_tracks.py $(VIEWS)/blocked.lef $(VIEW_SOURCE)/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) -o $@
-	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
+	python3 scripts/check_reserved_tracks.py $(VIEW_SOURCE)/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) --lef $@
 
-$(VIEWS)/$(DESIGN_NAME).spef: $(BUILD)/final/$(DESIGN_NAME).spef
+$(VIEWS)/$(DESIGN_NAME).spef: $(VIEW_SOURCE)/$(DESIGN_NAME).spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
-	VIEW=lib CORNER=$* VIEW_FILE=$@ FINAL_DB=$(FINAL) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEW_DB) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
+	VIEW=lib CORNER=$* VIEW_FILE=$@ FINAL_DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_lib_$*.log)
 
 # The hand-off constraints must stand alone: no file sourced or named, every
@@ -351,10 +354,10 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.
 VIEW_SDC_func  := --clock clk_core=1176 --clock clk_ahb=2500 --case scan_en=0 --case test_mode=0
 VIEW_SDC_shift := --clock clk_core=10000 --clock clk_ahb=10000 --case test_mode=1
 
-$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(FINAL) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl scripts/check_sdc_view.py $(SDC_ALL)
-	VIEW=sdc VIEW_FILE=$@ FINAL_DB=$(FINAL) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=constraints/$(DESIGN_NAME)_$*.sdc \
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(VIEW_DB) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl scripts/check_sdc_view.py $(SDC_ALL)
+	VIEW=sdc VIEW_FILE=$@ FINAL_DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=constraints/$(DESIGN_NAME)_$*.sdc \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_sdc_$*.log)
-	python3 scripts/check_sdc_view.py $@ --netlist $(BUILD)/final/$(DESIGN_NAME).v --top $(DESIGN_NAME) $(VIEW_SDC_$*)
+	python3 scripts/check_sdc_view.py $@ --netlist $(VIEW_SOURCE)/$(DESIGN_NAME).v --top $(DESIGN_NAME) $(VIEW_SDC_$*)
 
 # Static drop at the typical corner, on the placed design with its trees
 ir: $(BUILD)/cts/ir.txt

@@ -252,7 +252,7 @@ proc check_spares {} {
   for {set island 0} {$island < $islands} {incr island} {
     set prefix [format spare_%02d $island]
     set tie [[block] findInst ${prefix}_tie]
-    set tie_net [[block] findNet ${prefix}_tie]
+    set tie_net [[block] findNet ${prefix}_low]
     if {$tie eq "NULL" || $tie_net eq "NULL" || [[$tie getMaster] getName] ne $spare_tie} {
       lappend faults "$prefix tie missing or changed"
       continue

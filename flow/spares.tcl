@@ -295,7 +295,7 @@ foreach island $islands {
   lassign $island x y orient
   set prefix [format spare_%02d $island_index]
   set tie [odb::dbInst_create [block] [$db findMaster $spare_tie] ${prefix}_tie]
-  set tie_net [odb::dbNet_create [block] ${prefix}_tie]
+  set tie_net [odb::dbNet_create [block] ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   set island_cells [list $tie]
   foreach {kind master count} $spare_mix {
@@ -348,7 +348,7 @@ foreach inst [[block] getInsts] {
 }
 set_dont_touch [get_cells $untouched]
 for {set island 0} {$island < $island_index} {incr island} {
-  set_dont_touch [get_nets [format spare_%02d_tie $island]]
+  set_dont_touch [get_nets [format spare_%02d_low $island]]
 }
 global_connect
 

@@ -18,8 +18,7 @@ gds   = "build/eco1/final/ogee_wpe.gds"
 [frozen]
 start  = "build/final/ogee_wpe.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "ECO 1 joins spare cells of the base by wiring on the signal layers alone"
+reason = "ECO 1 joins spare cells of the base by wiring alone, so every signal metal and cut layer may change"
 
 [[goal]]
 figure = "cells_added"

@@ -149,7 +149,7 @@ proc take_spare {kind} {
   # Spare and tie are dont_touch against repair; the change may edit them
   $best setDoNotTouch 0
   regexp {^(spare_\d+)_} [$best getName] -> island
-  set tie_net [[block] findNet ${island}_tie]
+  set tie_net [[block] findNet ${island}_low]
   $tie_net setDoNotTouch 0
   dict set ::tie_nets [$tie_net getName] $tie_net
   return $best

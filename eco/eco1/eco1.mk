@@ -14,7 +14,7 @@ ECO1_PATCHES  := eco/eco1/rtl.patch eco/eco1/tests.patch
 ECO1_CASES    := done_mask
 ECO1_COPIED   := $(RTL) $(wildcard tb/*.sv tb/models/*.sv tests/cases/*) design.json
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-signoff eco1-base-bench eco1-xprop
+.PHONY: eco1-sources eco1-synth eco1 eco1-signoff eco1-base-bench eco1-gate-bench eco1-xprop
 
 # --------------------------------------------------------------------------
 # Patched copies: the changed design, and the tests alone on the base
@@ -95,12 +95,26 @@ eco1-base-bench: $(ECO1)/base_src.done $(FINAL) eco/eco1/base_failures.txt $(SIM
 	  $(ECO1_BASE_SRC)/tb/wpe_tb_picture.sv $(ECO1_BASE_SRC)/tb/ogee_wpe_tb.sv > $(ECO1_BENCH_DIR)/files.f
 	printf '%s\n' +case=done_mask +cases=$(ECO1_BASE_SRC)/tests/cases +period_ns=$(CORE_PERIOD) \
 	  > $(ECO1_BENCH_DIR)/plusargs.f
-	! $(call run_simulation,$(ECO1_BENCH_DIR)/files.f,$(ECO1_BENCH_DIR)/plusargs.f,ogee_wpe_tb,$(SIM_SEED),$(ECO1_BENCH_DIR)/run.log)
+	! ( $(call run_gate_simulation,$(ECO1_BENCH_DIR)/files.f,$(ECO1_BENCH_DIR)/plusargs.f,ogee_wpe_tb,$(SIM_SEED),$(ECO1_BENCH_DIR)/run.log) )
 	grep -q "^BENCH FAIL" $(ECO1_BENCH_DIR)/run.log
 	sed -n 's/^check \([a-z0-9_]*\): FAIL.*/\1/p' $(ECO1_BENCH_DIR)/run.log | sort > $(ECO1_BENCH_DIR)/failed.txt
 	test $$(grep -c "^check [a-z0-9_]*: \(pass\|FAIL\)" $(ECO1_BENCH_DIR)/run.log) -eq 18
 	diff eco/eco1/base_failures.txt $(ECO1_BENCH_DIR)/failed.txt
 	@echo "eco1 base bench: pass, $$(wc -l < $(ECO1_BENCH_DIR)/failed.txt) checks fail as expected, the rest pass"
+
+# The same case on ECO 1's final netlist passes every check
+ECO1_GATE_DIR := $(ECO1)/gate_bench
+
+eco1-gate-bench: $(ECO1)/src.done $(ECO1_FINAL) $(SIM_CELLS)/done
+	@mkdir -p $(ECO1_GATE_DIR)
+	printf '%s\n' $(SIM_CELLS)/*.v $(MACRO_MODELS) $(ECO1)/final/$(DESIGN_NAME).v \
+	  $(ECO1_SRC)/tb/wpe_tb_picture.sv $(ECO1_SRC)/tb/ogee_wpe_tb.sv > $(ECO1_GATE_DIR)/files.f
+	printf '%s\n' +case=done_mask +cases=$(ECO1_SRC)/tests/cases +period_ns=$(CORE_PERIOD) \
+	  > $(ECO1_GATE_DIR)/plusargs.f
+	$(call run_gate_simulation,$(ECO1_GATE_DIR)/files.f,$(ECO1_GATE_DIR)/plusargs.f,ogee_wpe_tb,$(SIM_SEED),$(ECO1_GATE_DIR)/run.log)
+	test "$$(tail -1 $(ECO1_GATE_DIR)/run.log)" = "BENCH PASS"
+	test $$(grep -c "^check [a-z0-9_]*: pass" $(ECO1_GATE_DIR)/run.log) -eq 18
+	@echo "eco1 gate bench: pass, 18 checks pass on the changed netlist"
 
 # --------------------------------------------------------------------------
 # Sign-off of the change
@@ -120,4 +134,5 @@ eco1-signoff: eco1 $(ECO1_NETLIST) $(ECO1)/src.done
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO1)/final/$(DESIGN_NAME).v SCAN_DIR=$(ECO1)/scan
 	$(MAKE) eco1-xprop
 	$(MAKE) eco1-base-bench
+	$(MAKE) eco1-gate-bench
 	test ! -f $(BUILD)/signoff/eco1/failed
