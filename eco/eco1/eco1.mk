@@ -14,7 +14,7 @@ ECO1_PATCHES  := eco/eco1/rtl.patch eco/eco1/tests.patch
 ECO1_CASES    := done_mask
 ECO1_COPIED   := $(RTL) $(wildcard tb/*.sv tb/models/*.sv tests/cases/*) design.json
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-signoff eco1-base-bench eco1-gate-bench eco1-xprop
+.PHONY: eco1-sources eco1-synth eco1 eco1-paths eco1-signoff eco1-base-bench eco1-gate-bench eco1-xprop
 
 # --------------------------------------------------------------------------
 # Patched copies: the changed design, and the tests alone on the base
@@ -52,7 +52,7 @@ $(ECO1_NETLIST): $(ECO1)/src.done $(TECH) $(SDC_ALL) $(SYNTH_SCRIPT) flow/synth.
 # The change on the base's final database, its GDS and picture
 # --------------------------------------------------------------------------
 eco1: $(ECO1_GDS) $(ECO1)/final/$(DESIGN_NAME).png $(ECO1)/final/timing/corners.txt \
-      $(ECO1)/final/timing_shift/corners.txt
+      $(ECO1)/final/timing_shift/corners.txt $(ECO1)/final/new_paths.tsv
 
 $(ECO1_FINAL): $(FINAL) eco/eco1/change.tcl flow/clocked.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
@@ -76,6 +76,15 @@ $(ECO1)/final/timing_shift/corners.txt: $(ECO1_FINAL) $(ECO1)/final/$(DESIGN_NAM
 	  STAGE_DIR=$(ECO1)/final/timing_shift \
 	  $(call run_layout,flow/timing.tcl,$(LOGS)/timing_eco1_shift.log)
 	cat $@
+
+# Setup and hold through each used spare at SS and FF, on the extraction
+eco1-paths: $(ECO1)/final/new_paths.tsv
+
+$(ECO1)/final/new_paths.tsv: $(ECO1_FINAL) $(ECO1)/final/$(DESIGN_NAME).spef eco/eco1/new_paths.tcl tools/timer.tcl
+	FLOW_DIR=flow STAGE_DB=$(ECO1_FINAL) SPEF=$(ECO1)/final/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
+	  SPARES_USED=$(ECO1)/final/spares_used.tsv OUT=$@ \
+	  $(call run_layout,eco/eco1/new_paths.tcl,$(LOGS)/eco1_paths.log)
+	column -t $@
 
 # --------------------------------------------------------------------------
 # Own checks of the change
