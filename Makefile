@@ -253,6 +253,11 @@ correlate: $(FINAL) $(BUILD)/final/$(DESIGN_NAME).spef flow/timing.tcl scripts/c
 	  || (cat $(BUILD)/final/correlation/table.rst; exit 1)
 	cat $(BUILD)/final/correlation/table.rst
 
+# Sign-off's worst port slack of each interface, for the integration notes
+.PHONY: budgets
+budgets:
+	python3 scripts/port_budgets.py $(CORRELATE_RUN)
+
 # Targets beyond sign-off: skew and insertion delay (ps), boundary registers
 # within a third of the core width of their pins (um)
 TARGET_SKEW          := 60
@@ -453,6 +458,7 @@ script-test:
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate u_bank.missing
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate 'u_bank.clockgate$$_2'
 	! python3 scripts/eco_design.py design.json --copy tests/cases --case done_mask -o /dev/null
+	! python3 scripts/port_budgets.py tests/cases/correlation
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

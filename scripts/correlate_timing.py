@@ -5,7 +5,8 @@
 """Compares the flow's timing of the worst ends with sign-off's.
 
 ends:  writes the worst hold ends at FF and setup ends at SS of a sign-off
-       run (timing/func/CORNER/sta.tsv) as the flow's timing.tcl reads them.
+       run (timing/func/CORNER/sta.tsv), and the worst output port of each
+       interface, as the flow's timing.tcl reads them.
 table: joins the flow's ends.tsv with sign-off's slack of the same ends and
        gives the data path's net of most wire resistance, with its
        capacitance and resistance, in each SPEF named (NAME=FILE), as an RST
@@ -44,12 +45,30 @@ def signoff_slacks(run, corner, side):
     return slacks
 
 
+# Output ports of each interface, by name
+INTERFACES = (("reference cache", "rc_"), ("result stream", "res_"), ("AHB-Lite", "ahb_"))
+
+
+def is_port(end):
+    return "/" not in end
+
+
 def write_ends(args):
     lines = []
     for corner, side in CHECKS:
         slacks = signoff_slacks(args.signoff, corner, side)
         worst = sorted(slacks.items(), key=lambda item: item[1])[:args.count]
         lines += [f"{corner}\t{side}\t{end}" for end, _ in worst]
+
+        # The worst output port of each interface, whether or not it is
+        # among the worst ends
+        chosen = {end for end, _ in worst}
+        for name, prefix in INTERFACES:
+            ports = sorted((slack, end) for end, slack in slacks.items() if is_port(end) and end.startswith(prefix))
+            if not ports:
+                fail(f"no {side} slack at an output of the {name} interface at {corner}")
+            if ports[0][1] not in chosen:
+                lines.append(f"{corner}\t{side}\t{ports[0][1]}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"correlate_timing: {len(lines)} ends in {args.out}")
@@ -127,12 +146,18 @@ def write_table(args):
         columns += [f"Net of most R, {name}", "C (fF)", "R (Ohm)"]
     table = []
     worst = 0.0
+    port_worst = 0.0
+    ports = 0
     for corner, side, end, arrival, slack, nets in rows:
         if end not in slacks[(corner, side)]:
             fail(f"sign-off has no {side} slack at {end}")
         theirs = slacks[(corner, side)][end]
         difference = float(slack) - theirs
-        worst = max(worst, abs(difference))
+        if is_port(end):
+            port_worst = max(port_worst, abs(difference))
+            ports += 1
+        else:
+            worst = max(worst, abs(difference))
         check = "hold" if side == "min" else "setup"
         cells = [f"{corner} {check}", end.replace("$", "\\$"), f"{float(slack):.1f}", f"{theirs:.1f}",
                  f"{difference:+.1f}"]
@@ -153,7 +178,10 @@ def write_table(args):
     for row in table:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
     print(rule)
-    print(f"\nlargest difference {worst:.1f} ps over {len(table)} ends")
+    print(f"\nlargest difference {worst:.1f} ps over {len(table) - ports} register ends")
+    if ports:
+        print(f"largest difference {port_worst:.1f} ps over {ports} output ports (the flow counts an output's "
+              f"budget from the early clock arrival, sign-off from the late one; not held to the limit)")
     if args.limit is not None and worst > args.limit:
         fail(f"flow and sign-off differ by {worst:.1f} ps, over {args.limit} ps")
 
