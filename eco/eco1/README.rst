@@ -42,8 +42,35 @@ check.
 3. Copies
 =========
 
-Neither patch is applied to the tree itself. Each copy of the repository under
-``build/`` takes the patches with ``patch -p1`` from the repository root:
-``rtl.patch`` and then ``tests.patch`` for the changed design, and
-``tests.patch`` alone for the previous design. The bench and the four-state run
-are then made in each copy as in the main tree.
+Neither patch is applied to the tree itself. ``make eco1-sources`` copies the
+sources to ``build/eco1/src`` and applies ``rtl.patch`` and then
+``tests.patch`` there, and copies the tests alone to ``build/eco1/base_src``
+with ``tests.patch``. ``scripts/eco_design.py`` writes the design description
+of the patched copy (``build/eco1/design.json``) with the extra run, which
+ECO 1's sign-off configuration reads.
+
+4. Change and checks
+====================
+
+``change.tcl`` makes the change on the base's final database. It finds the
+logic that the change joins by name in the synthesized netlist and checks each
+driver, takes the free spares of each kind nearest the AHB registers, moves
+their inputs from their ties to the logic, rewires the pins that the new terms
+replace, restitches the scan chain through the new flop, and routes only the
+nets it touched. Nothing is placed, moved, resized or removed. It writes the
+spares it used to ``spares_used.tsv``.
+
+The table lists the make targets.
+
+===================  ==========================================================
+Target               Result
+===================  ==========================================================
+``eco1-synth``       the changed RTL synthesized, the equivalence reference
+``eco1``             the changed layout, its GDS, picture and timing
+``eco1-paths``       setup and hold through each used spare at SS and FF
+``eco1-xprop``       the four-state run of the changed RTL
+``eco1-base-bench``  the patched bench on the base's final netlist
+``eco1-gate-bench``  the patched bench on ECO 1's final netlist
+``function-eco1``    lock, design and bench of ECO 1's configuration (CI)
+``eco1-signoff``     the whole sign-off of ECO 1 and the checks above
+===================  ==========================================================

@@ -104,8 +104,11 @@ eco1-base-bench: $(ECO1)/base_src.done $(FINAL) eco/eco1/base_failures.txt $(SIM
 	  $(ECO1_BASE_SRC)/tb/wpe_tb_picture.sv $(ECO1_BASE_SRC)/tb/ogee_wpe_tb.sv > $(ECO1_BENCH_DIR)/files.f
 	printf '%s\n' +case=done_mask +cases=$(ECO1_BASE_SRC)/tests/cases +period_ns=$(CORE_PERIOD) \
 	  > $(ECO1_BENCH_DIR)/plusargs.f
-	! ( $(call run_gate_simulation,$(ECO1_BENCH_DIR)/files.f,$(ECO1_BENCH_DIR)/plusargs.f,ogee_wpe_tb,$(SIM_SEED),$(ECO1_BENCH_DIR)/run.log) )
-	grep -q "^BENCH FAIL" $(ECO1_BENCH_DIR)/run.log
+	# The bench ends its failing run by $$finish, so the simulator's exit
+	# status is not read here: the run must end on the failed checks' line
+	( $(call run_gate_simulation,$(ECO1_BENCH_DIR)/files.f,$(ECO1_BENCH_DIR)/plusargs.f,ogee_wpe_tb,$(SIM_SEED),$(ECO1_BENCH_DIR)/run.log) ) \
+	  || true
+	tail -1 $(ECO1_BENCH_DIR)/run.log | grep -q "^BENCH FAIL at .*: [0-9]* of 18 DONE_MASK checks failed$$"
 	sed -n 's/^check \([a-z0-9_]*\): FAIL.*/\1/p' $(ECO1_BENCH_DIR)/run.log | sort > $(ECO1_BENCH_DIR)/failed.txt
 	test $$(grep -c "^check [a-z0-9_]*: \(pass\|FAIL\)" $(ECO1_BENCH_DIR)/run.log) -eq 18
 	diff eco/eco1/base_failures.txt $(ECO1_BENCH_DIR)/failed.txt
