@@ -35,6 +35,8 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 014   2a1cc69  sign-off        +63.9   0       +14.9  0         0       11,324 um2  014_release
 015   8cd0c24  final           +74.8   0       +15.0  --        --      --          015_clock_gating
 016   94324cf  sign-off        +74.8   0       +15.0  0         0       10,844 um2  016_release_1_1
+017a  4d449b3  sign-off, base  +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
+017b  4d449b3  sign-off, ECO 1 +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -65,6 +67,11 @@ is release 1.1: a clean checkout of ``94324cf`` with an empty ``build/``,
 sign-off held all 16 recorded figures, and its final DEF and GDS are byte for
 byte those of a rebuild of the working build on the release machine.
 
-``runs/signoff.csv`` holds the main figures of run 015, written by the
-sign-off command (``make signoff SIGNOFF_RECORD=--record``); its record
-check holds later runs to them.
+Rows 017a and 017b are the working build of release 1.2: the base with spare
+cells (``signoff/ogee_wpe.toml``) and ECO 1 on it
+(``signoff/ogee_wpe_eco1.toml``), from one ``make signoff
+SIGNOFF_RECORD=--record``, whose records ``4d449b3`` holds.
+
+``runs/signoff.csv`` holds the main figures of run 017, one set for each
+configuration, written by the sign-off command (``make signoff
+SIGNOFF_RECORD=--record``); its record check holds later runs to them.
