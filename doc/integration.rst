@@ -10,21 +10,49 @@ Ogee-WPE integration notes
 1. Block
 ========
 
-``ogee_wpe`` is delivered as a hardened block of release 1.1 (commit
-``94324cf``, run 016). The die is 284.256 x 226.800 um, with the core
-279.936 x 222.480 um inside a 2.16 um margin. Signals use M1 to M7 and every third M7
-track is left free over the whole block. M8 and M9 carry the supplies, and the
-supply pins ``VDD`` and ``VSS`` are straps on M9. The block holds 72,347
-standard cells of RVT and LVT flavours (sign-off's count of run 016, 52,089
-synthesized) and 22 SRAM macros.
+``ogee_wpe`` is delivered as a hardened block of release 1.2: ECO 1 on the
+1.2 base (commit ``4d449b3``, runs 017 and 018). The die is 284.256 x
+226.800 um, with the core 279.936 x 222.480 um inside a 2.16 um margin.
+Signals use M1 to M7 and every third M7 track is left free over the whole
+block. M8 and M9 carry the supplies, and the supply pins ``VDD`` and ``VSS``
+are straps on M9. The block holds 72,159 standard cells of RVT and LVT
+flavours (sign-off's count of run 017), 870 of them spare cells in 58
+islands, and 22 SRAM macros.
 
-Release 1.1 is a new footprint. Its outline follows the specification's rule
-from the gated netlist, and the abstract shrinks from release 1.0's 287.28 x
-231.12 um to 284.256 x 226.800 um. The order of the pins along each edge is
-unchanged, but the pins move with the outline: ``scripts/pin_shift.py`` on
-the two abstracts, each built by ``make views`` from a clean checkout
-(``42a71d2`` and ``94324cf``) on the same machine, gives the shift of each
-edge's pins along that edge.
+The 1.2 base is release 1.1's RTL, constraints, outline and pins with spare
+cells added to the base layers (specification section 10.1). ECO 1 then
+changed the block in the metal layers alone, on 14 of those spares: no cell
+was added, moved, resized or removed, and the base layers are release 1.2
+base's. The revisions are in the table.
+
+=======  ==========  ==========================================================
+Release  ID          Change seen at the ports and registers
+=======  ==========  ==========================================================
+1.0      0x57504501  first release
+1.1      0x57504501  clock gates on the register banks, new outline; none
+1.2      0x57504502  ECO 1: ``CTRL[2]`` DONE_MASK keeps DONE out of ``ahb_irq``
+=======  ==========  ==========================================================
+
+ECO 1's register change is given in ``doc/interface.rst``, section 4. With
+DONE_MASK at 0, which is its reset value, the block behaves as release 1.1
+but for the ID. The ECOs made on this base are listed below.
+
+=====  ==============================================  ======================  ========
+ECO    Change                                          Spares used             Layers
+=====  ==============================================  ======================  ========
+1      DONE_MASK in ``CTRL[2]``, ID ``0x57504502``     14 of 870 (islands 00,  M1-M7,
+                                                       08)                     V1-V6
+=====  ==============================================  ======================  ========
+
+Release 1.2 keeps release 1.1's footprint. ``scripts/pin_shift.py`` on the
+abstracts of release 1.1 and of ECO 1, both built by the views' abstract
+rule on the same machine (run 018), gives 0 um of shift on every edge, and
+the pin order is the same on every edge.
+
+Release 1.1 was a new footprint: its outline follows the specification's
+rule from the gated netlist, and the abstract shrank from release 1.0's
+287.28 x 231.12 um to 284.256 x 226.800 um, with the pins of each edge
+shifted along it as the table gives.
 
 =====  ====  =======================================
 Edge   Pins  Shift along the edge, 1.0 to 1.1
@@ -35,13 +63,10 @@ west   89    -3.936 um (every pin)
 east   18    0 um
 =====  ====  =======================================
 
-A parent that placed release 1.0 must move its wires to these pins and
-re-time the boundary on the 1.1 models.
-
 2. Hand-off views
 =================
 
-``make views`` builds the views from the final database into
+``make views`` builds the views from ECO 1's final database into
 ``build/views/``, after ``make signoff`` has built and judged it. The table
 lists them.
 
@@ -67,7 +92,7 @@ because a model written with several corners loaded takes the slow
 clock-to-output at the fast corner and hides hold misses at the top. The
 models are written without a driving cell on the input ports, since that
 cell's delay would count into every arc. Their clock arcs include the block's
-own tree (insertion 329 ps at SS, run 016; 356 ps at release 1.0).
+own tree (insertion 338 ps at SS, run 017; 329 ps at release 1.1).
 
 The written constraints stand alone: ``scripts/check_sdc_view.py`` holds each
 one to its mode's clocks and held ports, a minimum and a maximum delay on every
@@ -76,7 +101,7 @@ port delays count from one of the block's own register clock pins, the one
 nearest the mean clock arrival at the registers.
 
 ``make views`` also reads the abstract and each model back in a parent netlist
-that holds one instance of ``ogee_wpe`` (``flow/parent.tcl``). In run 016 the
+that holds one instance of ``ogee_wpe`` (``flow/parent.tcl``). In run 018 the
 abstract's 467 signal pins and each model's pins agreed, and the boundary was
 timed on the block's functional constraints with ideal parent clocks (section
 5).
@@ -135,23 +160,23 @@ counted from the mean clock arrival at its boundary registers, with 35 ps of
 setup and 10 ps of hold uncertainty and 5% OCV. The top must keep each
 input's minimum outside delay at 0 ps or more from that same arrival. It is
 the hold budget of every input: the block has no margin of its own beyond the
-slack in the table. The table gives run 014's sign-off slack, the worst over
-each interface's inputs and outputs, at SS for setup and FF for hold; the scan
-row is shift mode at 100 MHz.
+slack in the table. The table gives ECO 1's sign-off slack of run 017, the
+worst over each interface's inputs and outputs, at SS for setup and FF for
+hold (``make budgets``); the scan row is shift mode at 100 MHz.
 
 ================  =====  =======  ====================  ==================
 Interface         Edge   Budget   Setup at SS,          Hold at FF,
                                   in / out (ps)         in / out (ps)
 ================  =====  =======  ====================  ==================
-reference cache   north  530 ps   +129.7 / +238.3       +29.4 / +100.3
-result stream     south  470 ps   +261.6 / +414.1       +42.6 / +52.5
-AHB-Lite          west   1.25 ns  +632.4 / +915.8       +15.9 / +76.2
-scan, shift mode  east   3 ns     +6,525.3 / +6,359.9   +37.4 / +116.1
+reference cache   north  530 ps   +146.4 / +197.8       +32.6 / +102.8
+result stream     south  470 ps   +248.6 / +408.9       +47.0 / +51.3
+AHB-Lite          west   1.25 ns  +578.9 / +959.7       +15.6 / +69.6
+scan, shift mode  east   3 ns     +6,526.0 / +6,379.8   +43.6 / +121.3
 ================  =====  =======  ====================  ==================
 
-The sign-off slack in the table above is run 014's (release 1.0); it was not
-taken again for release 1.1. The table below gives the boundary as the parent
-read-back of run 016 (release 1.1) sees
+The AHB input setup slack is 28.7 ps below the 1.2 base's (+607.6 ps), from
+write data bit 2 through ECO 1's DONE_MASK logic. The table below gives the
+boundary as the parent read-back of run 018 (release 1.2, ECO 1) sees
 it: each corner's model in a parent netlist, on the block's functional
 constraints without derates, with ideal clocks at the block's clock pins. These
 figures count from the block's pins rather than from its mean register
@@ -164,14 +189,14 @@ The slack is in ps, the worst over each interface.
 ===============  =========  ========  ========  ========  =======  =======  =======
 Interface        Direction  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ===============  =========  ========  ========  ========  =======  =======  =======
-reference cache  input      +239.1    +358.8    +413.7    +175.9   +125.4   +94.3
-reference cache  output     +328.2    +441.3    +501.1    +241.0   +160.0   +117.0
-result stream    input      +320.3    +432.3    +492.7    +217.7   +155.4   +116.6
-result stream    output     +487.6    +563.6    +605.1    +155.3   +99.8    +71.6
-AHB-Lite         input      +629.7    +826.0    +929.9    +51.5    +31.5    +18.4
-AHB-Lite         output     +965.5    +1,049.8  +1,097.4  +173.0   +111.2   +76.7
-scan             input      +1,376.5  +1,478.6  +1,536.0  +257.8   +183.7   +136.7
-scan             output     +1,154.5  +1,341.4  +1,443.0  +529.6   +362.7   +263.1
+reference cache  input      +220.5    +354.0    +425.2    +199.9   +141.6   +105.6
+reference cache  output     +312.8    +425.6    +487.2    +246.3   +169.9   +126.6
+result stream    input      +298.4    +425.0    +492.2    +250.9   +170.7   +125.0
+result stream    output     +517.1    +581.0    +616.0    +134.0   +94.5    +72.1
+AHB-Lite         input      +609.1    +807.2    +914.2    +50.1    +29.6    +18.3
+AHB-Lite         output     +977.8    +1,059.9  +1,106.8  +173.7   +111.7   +77.0
+scan             input      +1,370.8  +1,479.2  +1,538.7  +264.7   +184.3   +135.8
+scan             output     +1,163.1  +1,344.4  +1,441.5  +517.0   +359.9   +265.3
 ===============  =========  ========  ========  ========  =======  =======  =======
 
 No parent design has yet timed the block in place, balanced its own tree to
@@ -182,7 +207,7 @@ route.
 =========================
 
 Every third M7 track is left free of the block's metal over the whole die,
-1,481 tracks in all in release 1.1 (1,497 at release 1.0), for the chip's
+1,481 tracks in all in releases 1.1 and 1.2 (1,497 at release 1.0), for the chip's
 video buses. The LEF abstract blocks each
 used layer over the block, with M7 open on those tracks: 1,481 strips keep a
 wire's spacing from each reserved track (``flow/abstract_tracks.py``), and
@@ -196,11 +221,11 @@ available to the top.
 The block's supply pins are ``VDD`` and ``VSS`` straps on M9, 1.6 um wide,
 each rail every 10.8 um. The static drop was analysed with the parent's feed
 reaching each M9 strap every 43.2 um along its length (four mesh pitches), at
-the power of the sustained workload. Run 016 gives 1.16% (8.14 mV) on VDD and
-1.64% (11.5 mV) on VSS (release 1.0: 1.11% and 1.53%), of the 3% per rail that the specification allows the whole
+the power of the sustained workload. Run 017 gives 1.16% (8.13 mV) on VDD and
+1.64% (11.5 mV) on VSS, for the base and ECO 1 alike (release 1.1: 1.16% and 1.64%), of the 3% per rail that the specification allows the whole
 chain. The drops of the levels add, so the top's grid and package together
 must stay within the remainder, and a coarser feed than 43.2 um raises the
-block's share. The workload power is 154.3 mW at TT (run 016; 160.5 mW at release 1.0). Both figures rest
+block's share. The workload power is 154.1 mW at TT (run 017; 154.3 mW at release 1.1). Both figures rest
 on the SRAMs' typical-only models and the specification's macro powers (3 mW
 for each 256x64, 5 mW for each 256x128 or 64x256, 1 mW for each 64x28), so they
 are estimates.
@@ -209,7 +234,9 @@ are estimates.
 =====================
 
 Every flop except the reset synchronizers' is a scan flop, in eight chains:
-chains 0 to 6 shift on ``clk_core`` and chain 7 on ``clk_ahb``. ``scan_in[N]``
+chains 0 to 6 shift on ``clk_core`` and chain 7 on ``clk_ahb``. ECO 1's
+DONE_MASK flop joined chain 7 after IRQ_EN, which made it 253 flops long and
+inverting. The unused spare flops are on no chain. ``scan_in[N]``
 enters and ``scan_out[N]`` leaves chain N. The scan flops have only an
 inverted output, so a chain passes a pattern inverted or not according to
 its length; ``make scan-sim`` shifts a pattern through all eight chains of

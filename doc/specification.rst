@@ -476,18 +476,18 @@ control logic of this kind needs: a changed enable, select or decode, a new
 register bit, and a stronger driver for a rerouted net. The table gives one
 island.
 
-============  ======================  =====  ==========================================
-Kind          Cell                    Count  Use
-============  ======================  =====  ==========================================
-Inverter      INVx2, LVT              3      polarity of a term, a flop's QN
-NAND2, NOR2   NAND2xp5, NOR2xp33, LVT 2 + 2  AND and OR terms, decodes
-AOI21, OAI21  AOI21xp5, OAI21xp5, LVT 2 + 2  hold-or-load terms of a register bit
-AOI22         AOI22xp5, LVT           1      a 2:1 select with one inverter
-XOR2          XOR2xp5, LVT            1      a compare or parity bit
-Buffer        BUFx4, LVT              1      drive for a long new net
-Scan flop     SDFHx1, RVT             1      a new register bit, of the chains' type
-Tie           TIELOx1, RVT            1      holds every input of the island low
-============  ======================  =====  ==========================================
+============  ========================  =====  ==========================================
+Kind          Cell                      Count  Use
+============  ========================  =====  ==========================================
+Inverter      INVx2, LVT                3      polarity of a term, a flop's QN
+NAND2, NOR2   NAND2xp5, NOR2xp33, LVT   2 + 2  AND and OR terms, decodes
+AOI21, OAI21  AOI21xp5, OAI21xp5, LVT   2 + 2  hold-or-load terms of a register bit
+AOI22         AOI22xp5, LVT             1      a 2:1 select with one inverter
+XOR2          XOR2xp5, LVT              1      a compare or parity bit
+Buffer        BUFx4, LVT                1      drive for a long new net
+Scan flop     SDFHx1, RVT               1      a new register bit, of the chains' type
+Tie           TIELOx1, RVT              1      holds every input of the island low
+============  ========================  =====  ==========================================
 
 The logic spares are LVT, so that one can take the place of a cell on a core
 clock path without losing speed. An island is one row 5.292 um wide with the

@@ -36,7 +36,7 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 015   8cd0c24  final           +74.8   0       +15.0  --        --      --          015_clock_gating
 016   94324cf  sign-off        +74.8   0       +15.0  0         0       10,844 um2  016_release_1_1
 017a  4d449b3  sign-off, base  +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
-017b  4d449b3  sign-off, ECO 1 +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
+017b  4d449b3  sign-off ECO 1  +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
