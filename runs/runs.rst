@@ -37,6 +37,8 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 016   94324cf  sign-off        +74.8   0       +15.0  0         0       10,844 um2  016_release_1_1
 017a  4d449b3  sign-off, base  +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
 017b  4d449b3  sign-off ECO 1  +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
+018a  4d449b3  sign-off, base  +64.6   0       +15.0  0         0       10,819 um2  018_release_1_2
+018b  4d449b3  sign-off ECO 1  +64.6   0       +15.0  0         0       10,819 um2  018_release_1_2
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -71,6 +73,10 @@ Rows 017a and 017b are the working build of release 1.2: the base with spare
 cells (``signoff/ogee_wpe.toml``) and ECO 1 on it
 (``signoff/ogee_wpe_eco1.toml``), from one ``make signoff
 SIGNOFF_RECORD=--record``, whose records ``4d449b3`` holds.
+Rows 018a and 018b are release 1.2: a clean checkout of ``4d449b3`` with an
+empty ``build/``, ``make signoff`` without the record option, ``signoff run
+--release`` for each configuration and ``make views``; its layouts are byte
+for byte run 017's.
 
 ``runs/signoff.csv`` holds the main figures of run 017, one set for each
 configuration, written by the sign-off command (``make signoff
