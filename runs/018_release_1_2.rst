@@ -110,9 +110,9 @@ The README's picture was drawn from this run's ECO 1 DEF by
 ==============
 
 * DRC windows: each sign-off run draws the same 134 of the die's 667 windows
-  on one GDS. After the release runs, a draw with seed 31 on ECO 1's GDS
-  (``65baafbb...``, run 017's working build, the same file) passed and
-  brought ``scripts/drc_coverage.py`` to 199 of 667 windows; the other 468
+  on one GDS. After the release runs, draws with seeds 31 and 32 on ECO 1's
+  GDS (``65baafbb...``, run 017's working build, the same file) passed and
+  brought ``scripts/drc_coverage.py`` to 235 of 667 windows; the other 432
   stay open.
 * The flow's output port budgets count from the reference register's early
   clock arrival, sign-off's from its late one; ``make correlate`` reads the
