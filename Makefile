@@ -285,16 +285,14 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.
 	  SCAN_FAULT_DIR=$(BUILD)/scan_final_gate_fault
 	$(MAKE) xprop
 	test ! -f $(BUILD)/signoff/full/failed
-	$(MAKE) eco1-signoff
 
 # --------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, LEF abstract, SPEF, Liberty per corner, SDC
-# per mode, from ECO 1's database, which is the design handed off.  Each
-# timing model is written in a session of its own corner, from constraints
+# per mode, from the final database.  Each timing model is written in a session of its own corner, from constraints
 # without the port driving cell.
 # --------------------------------------------------------------------------
 VIEWS        := $(BUILD)/views
-VIEW_SOURCE  := $(BUILD)/eco1/final
+VIEW_SOURCE  := $(BUILD)/final
 VIEW_DB      := $(VIEW_SOURCE)/$(DESIGN_NAME).odb
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
@@ -427,8 +425,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 TEST_JOBS ?= 3
 
 test:
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function place \
-	  function-eco1 eco1-xprop
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function place
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-gate-fault equiv early
 
 model-test:
@@ -457,7 +454,6 @@ script-test:
 	python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --chains 1
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate u_bank.missing
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate 'u_bank.clockgate$$_2'
-	! python3 scripts/eco_design.py design.json --copy tests/cases --case done_mask -o /dev/null
 	! python3 scripts/port_budgets.py tests/cases/correlation
 
 function:
@@ -654,8 +650,3 @@ $(LANES_DIR)/%/synth/gates.txt: $(LANES_DIR)/%/ogee_wpe.sv $(TECH) design.json $
 	@mkdir -p $(LOGS) $(@D)
 	$(call run_synthesis,$(TECH),$(SDC_FUNC),$(@D),$(DESIGN_NAME),$(patsubst rtl/ogee_wpe.sv,$<,$(RTL)),$(LOGS)/synth_lanes_$*.log)
 	python3 scripts/clock_gates.py $(@D)/$(DESIGN_NAME).v | grep -v "^test pin" > $@
-
-# --------------------------------------------------------------------------
-# ECO 1 on the base's final database
-# --------------------------------------------------------------------------
-include eco/eco1/eco1.mk

@@ -72,7 +72,8 @@
       "+case=dr7_context",
       "+case=dr9_fit",
       "+case=edges",
-      "+case=search"
+      "+case=search",
+      "+case=done_mask"
     ],
     "timescale": "1ns/1ps"
   },

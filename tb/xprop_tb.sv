@@ -18,7 +18,7 @@ module xprop_tb;
   localparam logic [11:0] REG_FIT         = 12'h014;
   localparam logic [11:0] REG_STRIPS_DONE = 12'h020;
 
-  localparam logic [31:0] ID_VALUE        = 32'h5750_4501;
+  localparam logic [31:0] ID_VALUE        = 32'h5750_4502;
   localparam logic [31:0] CTRL_START      = 32'h1;
   localparam logic [31:0] CTRL_IRQ_EN     = 32'h2;
   localparam logic [31:0] STATUS_BUSY     = 32'h01;
@@ -355,6 +355,9 @@ module xprop_tb;
     read(REG_ID, value);
     if (value !== ID_VALUE)
       $error("xprop: ID reads %h", value);
+    read(REG_CTRL, value);
+    if (value[2] !== 1'b0)
+      $error("xprop: DONE_MASK reads %b after reset", value[2]);
     access(REG_STATUS, 1'b0, SIZE_BYTE, 'x, ignored, error);
     if (!error)
       $error("xprop: byte read accepted");
