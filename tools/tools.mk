@@ -104,12 +104,3 @@ SIM_TOOL      := poppy
 run_simulation = $(TOOL_TIMEOUT) $(SIM_TOOL) sim -f $(1) $(if $(2),-f $(2)) --top $(3) --seed $(4) \
                  -nospecify --timescale 1ns/1ps --threads $(THREADS) > $(5) 2>&1 \
                  || (grep -v "has no time unit" $(5) | tail -30; exit 1)
-
-# run_gate_simulation FILES,PLUSARGS,TOP,SEED,LOG: a netlist under the block's
-# bench, its registers started from random two-state values (seed 1), as
-# sign-off's gate-level runs start; from unknown, the read data registers that
-# no reset clears stay unknown until the first read
-run_gate_simulation = $(TOOL_TIMEOUT) $(SIM_TOOL) sim -f $(1) $(if $(2),-f $(2)) --top $(3) --seed $(4) \
-                 -nospecify --timescale 1ns/1ps --threads $(THREADS) --two-state=random:1 \
-                 --two-state-module $(DESIGN_NAME) > $(5) 2>&1 \
-                 || (grep -v "has no time unit\|names an instance\|more like" $(5) | tail -30; exit 1)
