@@ -11,7 +11,11 @@ LOGS       := $(BUILD)/logs
 TECH       := $(BUILD)/tech/views.tcl
 TECH_LEFS   = $(wildcard $(BUILD)/tech/lef/*.lef)
 RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC   := constraints/ogee_wpe_func.sdc
+# The layout is built against the 1,000 MHz grade; sign-off also times it
+# at 850 MHz on the specification's constraints
+SDC_FUNC   := constraints/ogee_wpe_1ghz_func.sdc
+SDC_850    := constraints/ogee_wpe_func.sdc
+SYNTH_SDC  ?= $(SDC_FUNC)
 SDC_SHIFT  := constraints/ogee_wpe_shift.sdc
 SDC_ALL    := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/common.tcl flow/config.mk $(TECH) $(SDC_ALL)
@@ -55,7 +59,7 @@ synth: $(NETLIST) $(BUILD)/synth/unit_counts.txt $(BUILD)/synth/gates.txt
 
 $(NETLIST): $(TECH) design.json $(RTL) $(SDC_ALL) $(SYNTH_SCRIPT) flow/synth.mk
 	@mkdir -p $(LOGS) $(BUILD)/synth
-	$(call run_synthesis,$(TECH),$(SDC_FUNC),$(BUILD)/synth,$(DESIGN_NAME),$(RTL),$(LOGS)/synth.log)
+	$(call run_synthesis,$(TECH),$(SYNTH_SDC),$(BUILD)/synth,$(DESIGN_NAME),$(RTL),$(LOGS)/synth.log)
 	python3 scripts/check_no_slvt.py $@
 
 # Clock gates of the synthesized netlist; their test pins are still tied low
@@ -166,6 +170,31 @@ $(BUILD)/final/timing_shift/corners.txt: $(FINAL) $(BUILD)/final/$(DESIGN_NAME).
 	  $(call run_layout,flow/timing.tcl,$(LOGS)/timing_final_shift.log)
 	cat $@
 
+# Failing setup paths at SS of a stage, sorted into classes by start and
+# end (make profile): the placed stage on estimated wires, a routed stage on
+# its extraction
+PROFILE_STAGES ?= place final
+
+.PHONY: profile
+profile: $(foreach stage,$(PROFILE_STAGES),$(BUILD)/$(stage)/profile/classes.txt)
+
+# run_profile STAGE,SPEF
+define run_profile
+	@mkdir -p $(BUILD)/$(1)/profile
+	STAGE_DB=$(BUILD)/$(1)/$(DESIGN_NAME).odb SDC=$(SDC_FUNC) SPEF=$(2) OUT=$(BUILD)/$(1)/profile/paths.txt \
+	  $(call run_layout,flow/profile.tcl,$(LOGS)/profile_$(1).log)
+	python3 scripts/timing_profile.py $(BUILD)/$(1)/profile/paths.txt > $(BUILD)/$(1)/profile/classes.txt
+	cat $(BUILD)/$(1)/profile/classes.txt
+endef
+
+PROFILE_NEEDS := flow/profile.tcl scripts/timing_profile.py tools/timer.tcl $(FLOW_COMMON)
+
+$(BUILD)/place/profile/classes.txt: $(PLACED) $(PROFILE_NEEDS)
+	$(call run_profile,place,)
+
+$(BUILD)/%/profile/classes.txt: $(BUILD)/%/$(DESIGN_NAME).odb $(BUILD)/%/$(DESIGN_NAME).spef $(PROFILE_NEEDS)
+	$(call run_profile,$*,$(BUILD)/$*/$(DESIGN_NAME).spef)
+
 # ENDPOINTS names a file of ends whose paths timing.tcl writes out
 ENDPOINTS ?=
 
@@ -235,11 +264,12 @@ $(BUILD)/final/$(DESIGN_NAME).png: $(FINAL) flow/image.tcl
 # Sign-off: timing between layouts, and the whole run with own checks
 # --------------------------------------------------------------------------
 timing: $(FINAL)
+	$(call run_signoff,signoff/$(DESIGN_NAME)_1ghz.toml,--only slack$(comma)electrical,$(BUILD)/signoff/timing_1ghz)
 	$(call run_signoff,$(SIGNOFF_CONFIG),--only slack$(comma)electrical,$(BUILD)/signoff/timing)
 
 # The flow's final timing against sign-off's on the worst 20 hold ends at FF
 # and setup ends at SS of the whole run; CORRELATE_RUN names another run
-CORRELATE_RUN   ?= $(BUILD)/signoff/full
+CORRELATE_RUN   ?= $(BUILD)/signoff/full_1ghz
 CORRELATE_LIMIT ?= 3
 
 .PHONY: correlate
@@ -258,54 +288,77 @@ correlate: $(FINAL) $(BUILD)/final/$(DESIGN_NAME).spef flow/timing.tcl scripts/c
 budgets:
 	python3 scripts/port_budgets.py $(CORRELATE_RUN)
 
-# Targets beyond sign-off: skew and insertion delay (ps), boundary registers
-# within a third of the core width of their pins (um)
-TARGET_SKEW          := 60
-TARGET_LATENCY       := 400
-TARGET_PORT_DISTANCE := 94
+# Targets beyond sign-off: skew and insertion delay (ps) of each grade,
+# boundary registers within a third of the core width of their pins (um)
+TARGET_SKEW_ogee_wpe         := 60
+TARGET_LATENCY_ogee_wpe      := 400
+TARGET_SKEW_ogee_wpe_1ghz    := 50
+TARGET_LATENCY_ogee_wpe_1ghz := 400
+TARGET_PORT_DISTANCE         := 94
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv,
 # which later runs are held to
 SIGNOFF_RECORD ?=
 
+# The one layout is signed off in both grades, one whole run at a time, each
+# in its own folder with its own failure marker
+GRADES           := ogee_wpe ogee_wpe_1ghz
+SIGNOFF_DIR_ogee_wpe      := $(BUILD)/signoff/full
+SIGNOFF_DIR_ogee_wpe_1ghz := $(BUILD)/signoff/full_1ghz
+
 signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.txt $(BUILD)/final/timing_shift/corners.txt
-	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_RECORD),$(BUILD)/signoff/full) || touch $(BUILD)/signoff/full/failed
+	for grade in $(GRADES); do \
+	  case $$grade in ogee_wpe) out=$(SIGNOFF_DIR_ogee_wpe);; *) out=$(SIGNOFF_DIR_ogee_wpe_1ghz);; esac; \
+	  $(call run_signoff,signoff/$$grade.toml,$(SIGNOFF_RECORD),$$out) || touch $$out/failed; done
 	python3 scripts/check_no_slvt.py $(NETLIST) $(BUILD)/cts/$(DESIGN_NAME).v $(BUILD)/groute/$(DESIGN_NAME).v \
 	  $(BUILD)/route/$(DESIGN_NAME).v $(BUILD)/eco/$(DESIGN_NAME).v $(BUILD)/eco2/$(DESIGN_NAME).v $(BUILD)/eco3/$(DESIGN_NAME).v \
 	  $(BUILD)/final/$(DESIGN_NAME).v \
-	  $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/layout/final.v
+	  $(BUILD)/final/$(DESIGN_NAME).def $(SIGNOFF_DIR_ogee_wpe)/layout/final.v $(SIGNOFF_DIR_ogee_wpe_1ghz)/layout/final.v
 	python3 scripts/check_reserved_tracks.py $(BUILD)/final/$(DESIGN_NAME).def \
 	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY)
-	python3 scripts/check_targets.py $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/signoff/full/report.json \
-	  --floorplan $(BUILD)/floorplan/check.txt --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
-	  --max-skew $(TARGET_SKEW) --max-latency $(TARGET_LATENCY) --port-distance $(TARGET_PORT_DISTANCE)
+	for grade in $(GRADES); do \
+	  case $$grade in ogee_wpe) out=$(SIGNOFF_DIR_ogee_wpe) skew=$(TARGET_SKEW_ogee_wpe) latency=$(TARGET_LATENCY_ogee_wpe);; \
+	    *) out=$(SIGNOFF_DIR_ogee_wpe_1ghz) skew=$(TARGET_SKEW_ogee_wpe_1ghz) latency=$(TARGET_LATENCY_ogee_wpe_1ghz);; esac; \
+	  echo "targets of $$grade"; \
+	  python3 scripts/check_targets.py $(BUILD)/final/$(DESIGN_NAME).def $$out/report.json \
+	    --floorplan $(BUILD)/floorplan/check.txt --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) \
+	    --max-skew $$skew --max-latency $$latency --port-distance $(TARGET_PORT_DISTANCE) || exit 1; done
 	python3 scripts/spare_distance.py $(BUILD)/final/$(DESIGN_NAME).def --lef $(TECH_LEFS) --mix $(SPARE_MIX) \
 	  --max $(SPARE_DISTANCE)
 	$(MAKE) scan-gate-fault SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v SCAN_DIR=$(BUILD)/scan_final \
 	  SCAN_FAULT_DIR=$(BUILD)/scan_final_gate_fault
 	$(MAKE) xprop
-	test ! -f $(BUILD)/signoff/full/failed
+	test ! -f $(SIGNOFF_DIR_ogee_wpe)/failed
+	test ! -f $(SIGNOFF_DIR_ogee_wpe_1ghz)/failed
 
 # --------------------------------------------------------------------------
-# Hand-off views: GDS, netlist, LEF abstract, SPEF, Liberty per corner, SDC
-# per mode, from the final database.  Each timing model is written in a session of its own corner, from constraints
-# without the port driving cell.
+# Hand-off views: GDS, netlist, LEF abstract, SPEF, Liberty per grade and
+# corner, SDC per mode and grade, from the final database.  Each timing model
+# is written in a session of its own corner, from constraints without the
+# port driving cell.
 # --------------------------------------------------------------------------
 VIEWS        := $(BUILD)/views
 VIEW_SOURCE  := $(BUILD)/final
 VIEW_DB      := $(VIEW_SOURCE)/$(DESIGN_NAME).odb
 VIEW_CORNERS := SS TT FF
-VIEW_MODES   := func shift
+# Timing models and constraints of each grade: 850 MHz under the block's
+# name, 1,000 MHz with _1ghz
+VIEW_GRADES  := $(DESIGN_NAME) $(DESIGN_NAME)_1ghz
+VIEW_MODELS  := $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(grade)_$(corner)))
+VIEW_MODES   := func 1ghz_func shift
 VIEW_FILES   := $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).lef \
-                $(VIEWS)/$(DESIGN_NAME).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
+                $(VIEWS)/$(DESIGN_NAME).spef $(foreach model,$(VIEW_MODELS),$(VIEWS)/$(model).lib) \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) \
                 $(VIEWS)/setup_tech.py $(VIEWS)/pin_order.cfg
-VIEW_CHECKS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/parent/$(corner).tsv)
+VIEW_CHECKS  := $(foreach model,$(VIEW_MODELS),$(VIEWS)/parent/$(model).tsv)
+
+# The functional constraints of a model's grade
+view_sdc = $(if $(findstring _1ghz_,$(1)),$(SDC_FUNC),$(SDC_850))
 
 .PHONY: views
 views: $(VIEW_FILES) $(VIEW_CHECKS)
 	ls -l $(VIEW_FILES)
-	for corner in $(VIEW_CORNERS); do echo "$$corner"; cat $(VIEWS)/parent/$$corner.tsv; done
+	for model in $(VIEW_MODELS); do echo "$$model"; cat $(VIEWS)/parent/$$model.tsv; done
 
 $(VIEWS)/setup_tech.py: flow/setup_tech.py
 	@mkdir -p $(VIEWS)
@@ -316,14 +369,15 @@ $(VIEWS)/pin_order.cfg: flow/pin_order.cfg
 	cp $< $@
 
 # Each timing model and the abstract, read back in a parent netlist that
-# holds one instance of the block, timed on the block's constraints
+# holds one instance of the block, timed on its grade's constraints
 $(VIEWS)/parent/$(DESIGN_NAME)_parent.v: $(VIEWS)/$(DESIGN_NAME).lef scripts/parent_netlist.py
 	@mkdir -p $(@D)
 	python3 scripts/parent_netlist.py $< --block $(DESIGN_NAME) --parent $(DESIGN_NAME)_parent -o $@
 
-$(VIEWS)/parent/%.tsv: $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/parent/$(DESIGN_NAME)_parent.v \
+$(VIEWS)/parent/%.tsv: $(VIEWS)/%.lib $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/parent/$(DESIGN_NAME)_parent.v \
                        flow/parent.tcl $(SDC_ALL)
-	CORNER=$* VIEWS_DIR=$(VIEWS) PARENT_NETLIST=$(VIEWS)/parent/$(DESIGN_NAME)_parent.v SDC=$(SDC_FUNC) OUT=$@ \
+	CORNER=$(lastword $(subst _, ,$*)) MODEL=$(VIEWS)/$*.lib VIEWS_DIR=$(VIEWS) \
+	  PARENT_NETLIST=$(VIEWS)/parent/$(DESIGN_NAME)_parent.v SDC=$(call view_sdc,$*) OUT=$@ \
 	  $(call run_layout,flow/parent.tcl,$(LOGS)/views_parent_$*.log)
 
 $(VIEWS)/$(DESIGN_NAME).gds: $(VIEW_SOURCE)/$(DESIGN_NAME).gds
@@ -348,19 +402,24 @@ $(VIEWS)/$(DESIGN_NAME).spef: $(VIEW_SOURCE)/$(DESIGN_NAME).spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEW_DB) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
-	VIEW=lib CORNER=$* VIEW_FILE=$@ FINAL_DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=$(SDC_FUNC) \
-	  $(call run_layout,flow/views.tcl,$(LOGS)/views_lib_$*.log)
+$(VIEWS)/%.lib: $(VIEW_DB) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
+	VIEW=lib CORNER=$(lastword $(subst _, ,$*)) VIEW_FILE=$@ FINAL_DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN_NAME).spef \
+	  SDC=$(call view_sdc,$*) $(call run_layout,flow/views.tcl,$(LOGS)/views_lib_$*.log)
 
 # The hand-off constraints must stand alone: no file sourced or named, every
-# port with both delays, each mode's clocks and held ports
-VIEW_SDC_func  := --clock clk_core=1176 --clock clk_ahb=2500 --case scan_en=0 --case test_mode=0
-VIEW_SDC_shift := --clock clk_core=10000 --clock clk_ahb=10000 --case test_mode=1
+# port with both delays, each mode's clocks and held ports.  The periods are
+# read from the mode's own constraints.
+sdc_value = $(shell sed -n 's/^set $(1) *\([0-9.]*\) *$$/\1/p' $(2))
+view_clocks = --clock clk_core=$(call sdc_value,core_period,$(1)) --clock clk_ahb=$(call sdc_value,ahb_period,$(1))
+VIEW_HELD_func      := --case scan_en=0 --case test_mode=0
+VIEW_HELD_1ghz_func := --case scan_en=0 --case test_mode=0
+VIEW_HELD_shift     := --case test_mode=1
 
 $(VIEWS)/$(DESIGN_NAME)_%.sdc: $(VIEW_DB) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl scripts/check_sdc_view.py $(SDC_ALL)
 	VIEW=sdc VIEW_FILE=$@ FINAL_DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN_NAME).spef SDC=constraints/$(DESIGN_NAME)_$*.sdc \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_sdc_$*.log)
-	python3 scripts/check_sdc_view.py $@ --netlist $(VIEW_SOURCE)/$(DESIGN_NAME).v --top $(DESIGN_NAME) $(VIEW_SDC_$*)
+	python3 scripts/check_sdc_view.py $@ --netlist $(VIEW_SOURCE)/$(DESIGN_NAME).v --top $(DESIGN_NAME) \
+	  $(call view_clocks,constraints/$(DESIGN_NAME)_$*.sdc) $(VIEW_HELD_$*)
 
 # Static drop at the typical corner, on the placed design with its trees
 ir: $(BUILD)/cts/ir.txt
@@ -416,16 +475,17 @@ clean:
 # the flow through placement, equivalence and the early sign-off run
 # --------------------------------------------------------------------------
 SIGNOFF      := signoff run signoff/$(DESIGN_NAME).toml
+SIGNOFF_1GHZ := signoff run signoff/$(DESIGN_NAME)_1ghz.toml
 SIGNOFF_OUT  := $(BUILD)/signoff
 
-.PHONY: test model-test script-test function early
+.PHONY: test model-test script-test function function-1ghz early
 
 # The function checks and the four-state run go beside synthesis and
 # placement; the four checks of the placed design then go side by side.
 TEST_JOBS ?= 3
 
 test:
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function place
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function function-1ghz place
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-gate-fault equiv early
 
 model-test:
@@ -455,11 +515,18 @@ script-test:
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate u_bank.missing
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate 'u_bank.clockgate$$_2'
 	! python3 scripts/port_budgets.py tests/cases/correlation
+	python3 scripts/timing_profile.py tests/cases/profile_paths.txt
+	! python3 scripts/timing_profile.py tests/cases/profile_paths_bad.txt
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# The 1,000 MHz grade's lock, and its bench at that core period
+function-1ghz:
+	$(SIGNOFF_1GHZ) --only lock,design,bench --out $(SIGNOFF_OUT)/function_1ghz
+
 early: $(PLACED)
+	$(SIGNOFF_1GHZ) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early_1ghz
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early
 
 # --------------------------------------------------------------------------

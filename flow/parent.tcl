@@ -12,7 +12,9 @@ set block  $::env(DESIGN_NAME)
 
 read_lef [lindex $tech(lef) 0]
 read_lef $views/$block.lef
-read_liberty $views/${block}_$corner.lib
+set model   $::env(MODEL)
+set library [file rootname [file tail $model]]
+read_liberty $model
 read_verilog $::env(PARENT_NETLIST)
 link_design ${block}_parent
 
@@ -29,7 +31,7 @@ foreach mterm [$master getMTerms] {
     lappend lef_pins [$mterm getName]
   }
 }
-set lib_pins [lmap pin [get_lib_pins ${block}_$corner/$block/*] {get_property $pin name}]
+set lib_pins [lmap pin [get_lib_pins $library/$block/*] {get_property $pin name}]
 set missing [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
 set extra   [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
 if {[llength $missing] || [llength $extra]} {

@@ -37,7 +37,7 @@ switch $view {
     load_stage $::env(FINAL_DB) [list $corner]
     read_spef $::env(SPEF)
     read_view_constraints $::env(SDC) 0
-    write_timing_model -library_name ${design}_$corner -cell_name $design $out
+    write_timing_model -library_name [file rootname [file tail $out]] -cell_name $design $out
   }
   sdc {
     load_stage $::env(FINAL_DB) {SS}

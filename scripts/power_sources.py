@@ -8,7 +8,7 @@ Usage: scripts/power_sources.py DEF --layer M9 --pitch 43.2 [--csv NET:FILE]..
 
 Each pin shape of VDD and VSS on the layer gets points on its centre line,
 the first and last half a pitch in from its ends.  The points are printed
-as TOML for signoff/ogee_wpe.toml, and written as CSV (x, y, size, volts)
+as TOML for signoff/ogee_wpe_block.toml, and written as CSV (x, y, size, volts)
 for the layout's own drop analysis.  A DEF without such pins fails.
 """
 
