@@ -83,7 +83,7 @@ outline: $(NETLIST)
 floorplan: $(FLOORPLAN)
 
 $(FLOORPLAN): $(NETLIST) flow/floorplan.tcl $(OUTLINE) flow/macros.tcl flow/blockages.tcl flow/regions.tcl flow/pins.tcl \
-              flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+              flow/pin_order.cfg flow/pin_positions.cfg flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
 	NETLIST=$(NETLIST) SDC=$(SDC_FUNC) OUTLINE=$(OUTLINE) STAGE_DIR=$(BUILD)/floorplan \
 	  $(call run_layout,flow/floorplan.tcl,$(LOGS)/floorplan.log)
@@ -268,7 +268,8 @@ timing: $(FINAL)
 	$(call run_signoff,$(SIGNOFF_CONFIG),--only slack$(comma)electrical,$(BUILD)/signoff/timing)
 
 # The flow's final timing against sign-off's on the worst 20 hold ends at FF
-# and setup ends at SS of the whole run; CORRELATE_RUN names another run
+# and setup ends at SS of the 1,000 MHz run, which the flow is built for, and
+# on the worst output port of each interface; CORRELATE_RUN names another run
 CORRELATE_RUN   ?= $(BUILD)/signoff/full_1ghz
 CORRELATE_LIMIT ?= 3
 
@@ -329,6 +330,7 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).png $(BUILD)/final/timing/corners.
 	  SCAN_FAULT_DIR=$(BUILD)/scan_final_gate_fault
 	$(MAKE) xprop
 	test ! -f $(SIGNOFF_DIR_ogee_wpe)/failed
+	$(MAKE) correlate CORRELATE_RUN=$(SIGNOFF_DIR_ogee_wpe_1ghz)
 	test ! -f $(SIGNOFF_DIR_ogee_wpe_1ghz)/failed
 
 # --------------------------------------------------------------------------
@@ -500,6 +502,8 @@ script-test:
 	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_blocked.lef
 	python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends.tsv --limit 3
 	! python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends_bad.tsv --limit 3
+	python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_port_ends.tsv --limit 3
+	! python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_port_ends_bad.tsv --limit 3
 	! python3 scripts/drc_coverage.py tests/cases/correlation --die 10 10 --gds tests/cases/pin_shift_old.lef
 	python3 scripts/check_sdc_view.py tests/cases/sdc_view_good.sdc --netlist tests/cases/sdc_view_ports.v \
 	  --top sdc_view_top --clock clk_core=1176 --case scan_en=0

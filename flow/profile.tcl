@@ -19,7 +19,9 @@ if {[info exists ::env(TIMER_SETTINGS)]} {
   source $::env(TIMER_SETTINGS)
 }
 
-# One worst path to each failing end, with wire and cell delay apart
+# One worst path to each end under the slack bound (ps; 0 gives the
+# failing ends), with wire and cell delay apart
+set bound [expr {[info exists ::env(PROFILE_SLACK)] ? $::env(PROFILE_SLACK) : 0}]
 report_checks -path_delay max -scene SS -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 0 -fields {input_pins} -digits 1 > $::env(OUT)
+  -slack_max $bound -fields {input_pins} -digits 1 > $::env(OUT)
 puts [format "profile: worst setup %.1f ps, total %.1f ps" [worst_slack -max -corner SS] [total_negative_slack -max -corner SS]]

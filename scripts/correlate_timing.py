@@ -10,7 +10,8 @@ ends:  writes the worst hold ends at FF and setup ends at SS of a sign-off
 table: joins the flow's ends.tsv with sign-off's slack of the same ends and
        gives the data path's net of most wire resistance, with its
        capacitance and resistance, in each SPEF named (NAME=FILE), as an RST
-       table.
+       table.  It fails where register ends differ by more than the limit,
+       or where the flow reads an output port better than sign-off does.
 """
 
 import argparse
@@ -44,6 +45,10 @@ def signoff_slacks(run, corner, side):
         fail(f"{path}: no {side} slack")
     return slacks
 
+
+# An output port may read no better in the flow than in sign-off, within
+# the reports' rounding (ps)
+PORT_TOLERANCE = 0.1
 
 # Output ports of each interface, by name
 INTERFACES = (("reference cache", "rc_"), ("result stream", "res_"), ("AHB-Lite", "ahb_"))
@@ -148,6 +153,7 @@ def write_table(args):
     worst = 0.0
     port_worst = 0.0
     ports = 0
+    optimistic = []
     for corner, side, end, arrival, slack, nets in rows:
         if end not in slacks[(corner, side)]:
             fail(f"sign-off has no {side} slack at {end}")
@@ -156,6 +162,8 @@ def write_table(args):
         if is_port(end):
             port_worst = max(port_worst, abs(difference))
             ports += 1
+            if difference > PORT_TOLERANCE:
+                optimistic.append(f"{end} at {corner} {side} by {difference:.1f} ps")
         else:
             worst = max(worst, abs(difference))
         check = "hold" if side == "min" else "setup"
@@ -182,6 +190,10 @@ def write_table(args):
     if ports:
         print(f"largest difference {port_worst:.1f} ps over {ports} output ports (the flow counts an output's "
               f"budget from the early clock arrival, sign-off from the late one; not held to the limit)")
+    if optimistic:
+        fail("the flow reads output ports better than sign-off: " + ", ".join(optimistic))
+    if ports:
+        print("every output port reads no better in the flow than in sign-off")
     if args.limit is not None and worst > args.limit:
         fail(f"flow and sign-off differ by {worst:.1f} ps, over {args.limit} ps")
 

@@ -130,7 +130,7 @@ def main():
     rows.sort(key=lambda row: row[0])
 
     total = sum(path["slack"] for path in paths)
-    print(f"failing ends {len(paths)}  worst {min((p['slack'] for p in paths), default=0.0):.1f} ps"
+    print(f"ends {len(paths)}  worst {min((p['slack'] for p in paths), default=0.0):.1f} ps"
           f"  total {total:.1f} ps  classes {len(rows)}")
     print(f"{'start unit':<18} {'end unit':<18} {'kind':<26} {'ends':>5} {'worst':>8} {'total':>9}"
           f" {'depth':>5} {'cell':>7} {'wire':>6}  worst end")
