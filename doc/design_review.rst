@@ -288,3 +288,69 @@ flow and the run or test that covers it.
        check must pass there.
      - ``make eco1-base-bench`` on the base's final netlist, and sign-off's
        gate-level bench on ECO 1's final netlist, run 017
+
+ECO 1's patches, change script and configuration stand at release 1.2's
+commit ``4d449b3``. Release 1.3 folded ECO 1 into the RTL and the bench, so
+the covers named above are those of release 1.2.
+
+4. Findings on the 1,000 MHz grade of release 1.3
+=================================================
+
+The plan for release 1.3 (a 1,000 MHz grade of release 1.2 in its outline
+and pins, cycle for cycle, with ECO 1 folded into the RTL, and one layout
+signed off at 850 MHz and at 1,000 MHz) was read against the requirements and
+release 1.2 before the work. Each row gives the finding, its severity, the
+rule now in the flow and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RS-1
+     - The core is fixed at release 1.1's 62,280 um2 and the floorplan check
+       holds the starting utilization to 52 +/- 1%. A synthesis at 1,000 ps
+       that grows the cell area by more than about 612 um2 stops the
+       floorplan stage, so nothing after it runs.
+     - high
+     - The synthesis period is a recorded choice (1,000 ps) with its area.
+       The rest of the speed comes from placement, repair and the trees.
+       A miss would be listed with its figures, never met by a looser band.
+     - the floorplan stage of run 020: 8,422.1 um2 synthesized, 52.37%
+       (run 019, section 2)
+   * - RS-2
+     - Useful skew of about 100 ps on the fill lanes breaks the 60 ps spread
+       target, and the leaf balance delays every leaf ahead of the latest
+       register, which pulls the tree towards the 400 ps insertion target.
+       Port registers have 2.6 ps of skew room left.
+     - medium
+     - Offsets only where the profile shows a stage that can borrow from a
+       neighbour, planned and applied after the leaf balance, never on port
+       or crossing registers. The profile asked for none, so none is applied.
+     - run 019, section 1 (wire under 24 ps on every failing class); the
+       clock-tree figures and sign-off's port-register skew in run 020
+   * - RS-3
+     - The release asks for SIGNOFF PASS and ``--release`` on both
+       configurations, yet lets the 1,000 MHz items stand pending, with
+       which that configuration ends OPEN and cannot be released. Removing
+       ECO 1 in one commit also changes ``tools/README.rst``.
+     - medium
+     - Two outcomes are written: both grades pass and are released, or,
+       after three attempts, release 1.3 is the 850 MHz grade alone with
+       ``ogee_wpe_1ghz`` OPEN. Each grade has its own sign-off folder and
+       failure marker. The tools rows changed in a commit of their own.
+     - the verdict lines of both grades in the release run (run 021)
+   * - RS-4
+     - At 1,000 MHz the block draws at least 18% more, so its static drop
+       rises to about 1.9% on VSS, and the remainder that the top keeps
+       shrinks. "Drop-in" would be wrong for the power grid.
+     - medium
+     - The integration notes give each grade's drop per rail and the
+       remainder left to the top. The drop-in claim covers footprint and
+       pins, and the power share is stated as changed.
+     - the drop figures of both grades in run 020, and
+       ``doc/integration.rst`` section 7

@@ -24,7 +24,7 @@ table lists every port.
 ==================  ====  =====  ==========  ===============================
 Port                Dir   Width  Clock       Function
 ==================  ====  =====  ==========  ===============================
-clk_core            in    1                  core clock, 850 MHz
+clk_core            in    1                  core clock, 850 or 1,000 MHz
 rst_core_n          in    1      clk_core    core reset, active low
 clk_ahb             in    1                  AHB clock, 400 MHz
 rst_ahb_n           in    1      clk_ahb     AHB reset, active low
@@ -219,6 +219,9 @@ Release   ID          Change
 1.0, 1.1  0x57504501  first revision
 1.2       0x57504502  CTRL[2] DONE_MASK, made in the metal layers
                       on the spare cells of the 1.2 base layers
+1.3       0x57504502  DONE_MASK in the RTL and the base layers; a
+                      1,000 MHz grade of the same layout, with no
+                      register changed
 ========  ==========  ===========================================
 
 5. Simultaneous events
