@@ -39,6 +39,19 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 017b  4d449b3  sign-off ECO 1  +64.6   0       +15.0  0         0       10,819 um2  017_spares_eco1
 018a  4d449b3  sign-off, base  +64.6   0       +15.0  0         0       10,819 um2  018_release_1_2
 018b  4d449b3  sign-off ECO 1  +64.6   0       +15.0  0         0       10,819 um2  018_release_1_2
+019a  4d449b3  placement, 1G   -116.8  -18748  --     --        --      --          019_speed_grade_profile
+019b  4d449b3  final, 1G       -111.4  -27402  --     --        --      --          019_speed_grade_profile
+020a  d0edb7f  synthesis, 1G   -191.8  -67473  --     --        --      8,422 um2   019_speed_grade_profile
+020b  d0edb7f  placement, 1G   +25.7   0       -8.5   --        --      10,063 um2  019_speed_grade_profile
+020c  d0edb7f  final, 1G       +43.1   0       +14.9  0         --      --          019_speed_grade_profile
+020d  d0edb7f  sign-off, 850   +188.3  0       +14.9  0         0       11,046 um2  019_speed_grade_profile
+020e  8ece3dd  placement, 1G   +43.6   0       -8.5   --        --      10,139 um2  019_speed_grade_profile
+020f  8ece3dd  global rt., 1G  +32.5   0       +15.0  0         --      --          019_speed_grade_profile
+020g  8ece3dd  final, 1G       +46.1   0       +15.0  0         --      --          019_speed_grade_profile
+020h  938885e  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  020_speed_grade_signoff
+020i  938885e  sign-off, 1G    +46.2   0       +15.0  0         0       10,970 um2  020_speed_grade_signoff
+021a  938885e  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  021_release_1_3
+021b  938885e  sign-off, 1G    +46.2   0       +15.0  0         0       10,970 um2  021_release_1_3
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -81,3 +94,18 @@ for byte run 017's.
 ``runs/signoff.csv`` holds the main figures of run 017, one set for each
 configuration, written by the sign-off command (``make signoff
 SIGNOFF_RECORD=--record``); its record check holds later runs to them.
+
+Rows 019a and 019b time release 1.2's base layout against the 1,000 MHz
+constraints (``1G``) before any change, at placement and on the final
+extraction; they decide nothing on their own but set the classes of run 019.
+Rows 020a to 020g are the flow's own timing of the folded RTL built against
+1,000 MHz, with synthesis mapped against 1,000 ps. Rows 020a to 020d are the
+first layout, whose pins the pin placer had moved, and 020d its 850 MHz
+sign-off; rows 020e to 020g are the layout with the pins of release 1.2.
+Rows 020h and 020i are sign-off of that one layout at 850 MHz
+(``signoff/ogee_wpe.toml``) and at 1,000 MHz (``signoff/ogee_wpe_1ghz.toml``),
+from one ``make signoff SIGNOFF_RECORD=--record`` in the working build.
+Rows 021a and 021b are release 1.3: a clean checkout of ``938885e`` with an
+empty ``build/``, ``make signoff`` without the record option (both grades),
+``signoff run --release`` for each grade and ``make views``; its layout is
+byte for byte run 020's.
