@@ -284,10 +284,13 @@ correlate: $(FINAL) $(BUILD)/final/$(DESIGN_NAME).spef flow/timing.tcl scripts/c
 	  || (cat $(BUILD)/final/correlation/table.rst; exit 1)
 	cat $(BUILD)/final/correlation/table.rst
 
-# Sign-off's worst port slack of each interface, for the integration notes
+# Sign-off's worst port slack of each interface in each grade, under the
+# grade's own budgets as its constraints set them
 .PHONY: budgets
 budgets:
-	python3 scripts/port_budgets.py $(CORRELATE_RUN)
+	python3 scripts/port_budgets.py \
+	  ogee_wpe=$(SIGNOFF_DIR_ogee_wpe):$(SDC_850),$(SDC_SHIFT) \
+	  ogee_wpe_1ghz=$(SIGNOFF_DIR_ogee_wpe_1ghz):$(SDC_FUNC),$(SDC_SHIFT)
 
 # Targets beyond sign-off: skew and insertion delay (ps) of each grade,
 # boundary registers within a third of the core width of their pins (um)
@@ -423,6 +426,21 @@ $(VIEWS)/$(DESIGN_NAME)_%.sdc: $(VIEW_DB) $(VIEWS)/$(DESIGN_NAME).spef flow/view
 	python3 scripts/check_sdc_view.py $@ --netlist $(VIEW_SOURCE)/$(DESIGN_NAME).v --top $(DESIGN_NAME) \
 	  $(call view_clocks,constraints/$(DESIGN_NAME)_$*.sdc) $(VIEW_HELD_$*)
 
+# Manifest of the views: size, checksum and writing step of each file, and
+# the database and commit that they come from
+VIEW_STEPS := --step '*.gds=GDS merge' --step '*.v=layout database' --step '*.sdc=layout database' \
+              --step '*.spef=extraction' --step '*.lib=timing model' --step '*.lef=abstract' \
+              --step 'setup_tech.py=repository copy' --step 'pin_order.cfg=repository copy'
+VIEW_COMMIT = $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')
+
+.PHONY: manifest
+manifest: $(VIEWS)/manifest.txt
+
+$(VIEWS)/manifest.txt: $(VIEW_FILES) scripts/view_manifest.py
+	python3 scripts/view_manifest.py write $(VIEWS) $(VIEW_FILES) --database $(VIEW_DB) \
+	  --commit "$(VIEW_COMMIT)" $(VIEW_STEPS) -o $@
+	python3 scripts/view_manifest.py check $@ $(VIEWS)
+
 # Static drop at the typical corner, on the placed design with its trees
 ir: $(BUILD)/cts/ir.txt
 
@@ -518,7 +536,11 @@ script-test:
 	python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --chains 1
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate u_bank.missing
 	! python3 scripts/tie_gate_test_pin.py tests/cases/clock_gate_tie.v /dev/null --gate 'u_bank.clockgate$$_2'
-	! python3 scripts/port_budgets.py tests/cases/correlation
+	python3 scripts/port_budgets.py good=tests/cases/budgets:constraints/ogee_wpe_1ghz_func.sdc,$(SDC_SHIFT)
+	! python3 scripts/port_budgets.py bad=tests/cases/budgets:tests/cases/budgets_bad.sdc,$(SDC_SHIFT)
+	! python3 scripts/port_budgets.py no_shift=tests/cases/correlation:$(SDC_850),$(SDC_SHIFT)
+	python3 scripts/view_manifest.py check tests/cases/manifest_views.txt tests/cases/manifest_views
+	! python3 scripts/view_manifest.py check tests/cases/manifest_views.txt tests/cases/manifest_views_changed
 	python3 scripts/timing_profile.py tests/cases/profile_paths.txt
 	! python3 scripts/timing_profile.py tests/cases/profile_paths_bad.txt
 

@@ -1,0 +1,3 @@
+library (view_case) {
+  time_unit : "1ns" ;
+}
