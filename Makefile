@@ -356,14 +356,26 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) \
                 $(VIEWS)/setup_tech.py $(VIEWS)/pin_order.cfg
 VIEW_CHECKS  := $(foreach model,$(VIEW_MODELS),$(VIEWS)/parent/$(model).tsv)
+VIEW_TECH_LEF := $(BUILD)/tech/lef/asap7_tech.lef
+# Parent route over the abstract: margin in um (a multiple of 0.192), the
+# router's threads and time limit (s), and the bad cases' track and pin
+PARENT_ROUTE     := $(VIEWS)/parent_route
+PARENT_MARGIN    := 3.84
+PARENT_THREADS   := 4
+PARENT_BUS       := video_
+PARENT_BAD_TRACK := 740
+PARENT_BAD_PIN   := rc_req_valid
+PARENT_CASES     := good track pin
+PARENT_CHECKS    := $(foreach case,$(PARENT_CASES),$(PARENT_ROUTE)/$(case)/check.txt)
 
 # The functional constraints of a model's grade
 view_sdc = $(if $(findstring _1ghz_,$(1)),$(SDC_FUNC),$(SDC_850))
 
 .PHONY: views
-views: $(VIEW_FILES) $(VIEW_CHECKS)
-	ls -l $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_CHECKS) $(PARENT_CHECKS) $(VIEWS)/manifest.txt
 	for model in $(VIEW_MODELS); do echo "$$model"; cat $(VIEWS)/parent/$$model.tsv; done
+	for case in $(PARENT_CASES); do grep -h '^check_parent_route: [pf]' $(PARENT_ROUTE)/$$case/check.txt; done
+	cat $(VIEWS)/manifest.txt
 
 $(VIEWS)/setup_tech.py: flow/setup_tech.py
 	@mkdir -p $(VIEWS)
@@ -393,15 +405,52 @@ $(VIEWS)/$(DESIGN_NAME).v: $(VIEW_DB)
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_SOURCE)/$(DESIGN_NAME).v $@
 
-# Every used layer blocked, then the reserved tracks opened and checked
-$(VIEWS)/$(DESIGN_NAME).lef: $(VIEW_DB) flow/views.tcl flow/abstract_tracks.py scripts/check_reserved_tracks.py
+# Every used layer blocked, then the reserved tracks and the signal pins
+# opened against the routed DEF, and the tracks checked
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEW_DB) flow/views.tcl flow/abstract_tracks.py scripts/check_reserved_tracks.py \
+                             scripts/check_parent_route.py
 	@mkdir -p $(LOGS) $(VIEWS)
 	VIEW=lef VIEW_FILE=$(VIEWS)/blocked.lef FINAL_DB=$(VIEW_DB) \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views_lef.log)
-	python3 flow/abstract_tracks.py $(VIEWS)/blocked.lef $(VIEW_SOURCE)/$(DESIGN_NAME).def \
-	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) -o $@
+	python3 flow/abstract_tracks.py $(VIEWS)/blocked.lef $(VIEW_SOURCE)/$(DESIGN_NAME).def --tech $(VIEW_TECH_LEF) \
+	  --lef-views $(filter-out $(VIEW_TECH_LEF),$(TECH_LEFS)) --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) -o $@
 	python3 scripts/check_reserved_tracks.py $(VIEW_SOURCE)/$(DESIGN_NAME).def \
-	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) --lef $@
+	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) --lef $@ --tech $(VIEW_TECH_LEF)
+
+# The abstract routed over in a parent, as made and with one reserved track
+# or one pin covered; each bad one must fail on its own net alone
+parent_expect_track := --expect $(PARENT_BUS)$(PARENT_BAD_TRACK)
+parent_expect_pin   := --expect $(PARENT_BAD_PIN)
+parent_spoil_track  := --track $(PARENT_BAD_TRACK)
+parent_spoil_pin    := --pin $(PARENT_BAD_PIN)
+
+.PHONY: parent-route
+.PRECIOUS: $(PARENT_ROUTE)/%/abstract.lef $(PARENT_ROUTE)/%/parent.def
+parent-route: $(PARENT_CHECKS)
+	cat $^
+
+$(PARENT_ROUTE)/good/abstract.lef: $(VIEWS)/$(DESIGN_NAME).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PARENT_ROUTE)/%/abstract.lef: $(VIEWS)/$(DESIGN_NAME).lef scripts/check_parent_route.py
+	@mkdir -p $(@D)
+	python3 scripts/check_parent_route.py spoil $< --tech $(VIEW_TECH_LEF) --block-def $(VIEW_SOURCE)/$(DESIGN_NAME).def \
+	  --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) $(parent_spoil_$*) -o $@
+
+$(PARENT_ROUTE)/%/parent.def: $(PARENT_ROUTE)/%/abstract.lef flow/parent_route.tcl flow/common.tcl
+	rm -f $(@D)/drc.rpt*
+	THREADS=$(PARENT_THREADS) ABSTRACT=$< PARENT_DIR=$(@D) PARENT_MARGIN=$(PARENT_MARGIN) \
+	  BLOCK_DEF=$(VIEW_SOURCE)/$(DESIGN_NAME).def BUS_PREFIX=$(PARENT_BUS) \
+	  $(call run_layout,flow/parent_route.tcl,$(@D)/route.log)
+
+$(PARENT_ROUTE)/%/check.txt: $(PARENT_ROUTE)/%/parent.def scripts/check_parent_route.py
+	python3 scripts/check_parent_route.py check $< --abstract $(@D)/abstract.lef --tech $(VIEW_TECH_LEF) \
+	  --block-def $(VIEW_SOURCE)/$(DESIGN_NAME).def --drc $(@D)/drc.rpt $(@D)/check_drc.rpt \
+	  --iteration-reports $(wildcard $(@D)/drc.rpt-*.rpt) --layer $(RESERVED_LAYER) --every $(RESERVED_EVERY) \
+	  --bus-prefix $(PARENT_BUS) --stats $(@D)/nets.json $(parent_expect_$*) > $@.tmp || (cat $@.tmp; exit 1)
+	cat $(@D)/summary.txt >> $@.tmp
+	mv $@.tmp $@
 
 $(VIEWS)/$(DESIGN_NAME).spef: $(VIEW_SOURCE)/$(DESIGN_NAME).spef
 	@mkdir -p $(VIEWS)
@@ -448,6 +497,46 @@ $(BUILD)/cts/ir.txt: $(CLOCKED) flow/ir.tcl
 	STAGE_DB=$(CLOCKED) SDC=$(SDC_FUNC) STAGE_DIR=$(BUILD)/cts \
 	  $(call run_layout,flow/ir.tcl,$(LOGS)/ir.log)
 	grep "Percentage drop" $@
+
+# --------------------------------------------------------------------------
+# DRC draws: sign-off's deck on further windows of the final GDS, with a
+# committed record of each draw and the coverage counted from the records
+# --------------------------------------------------------------------------
+DRC_RECORDS := runs/drc
+DRC_LAYOUT  := $(DRC_RECORDS)/layout.txt
+DRC_JOBS    ?= 4
+DRC_LIMIT   ?= 3h
+SEED        ?=
+DRC_RUN     ?= $(BUILD)/signoff/drc_$(SEED)
+DRC_RECORD   = $(DRC_RECORDS)/$(if $(filter signoff,$(SEED)),signoff,seed_$(SEED)).txt
+DRC_COMMAND  = signoff run $(SIGNOFF_CONFIG) --only drc --seed $(SEED) -j $(DRC_JOBS) --out $(DRC_RUN)
+
+.PHONY: drc-layout drc-draw drc-record drc-coverage
+
+# Window grid and macro placements of the final GDS
+drc-layout:
+	python3 scripts/drc_coverage.py layout --gds $(GDS) --def $(BUILD)/final/$(DESIGN_NAME).def \
+	  --lef $(TECH_LEFS) -o $(DRC_LAYOUT)
+
+# The draw takes the GDS as it stands and never rebuilds it. A draw that
+# fails, times out or is killed still gets its record, and the target then fails.
+drc-draw:
+	@case "$(SEED)" in ''|*[!0-9]*) echo "drc-draw: SEED must be a number"; exit 1;; esac
+	test -f $(GDS) && test -f $(DRC_LAYOUT)
+	gds_sha=$$(sha256sum $(GDS) | cut -c1-64); times=$$(mktemp); \
+	/usr/bin/time -v -o $$times timeout $(DRC_LIMIT) $(DRC_COMMAND); status=$$?; \
+	mkdir -p $(DRC_RUN) && mv $$times $(DRC_RUN)/time.txt; \
+	python3 scripts/drc_coverage.py record $(DRC_RUN) --draw $(SEED) --layout $(DRC_LAYOUT) --gds-sha $$gds_sha \
+	  --exit $$status --time $(DRC_RUN)/time.txt --command "$(DRC_COMMAND)" -o $(DRC_RECORD)
+
+# The record of a draw that has ended, such as a whole run's
+# (make drc-record SEED=signoff DRC_RUN=build/signoff/full)
+drc-record:
+	python3 scripts/drc_coverage.py record $(DRC_RUN) --draw $(SEED) --layout $(DRC_LAYOUT) \
+	  $(if $(wildcard $(DRC_RUN)/time.txt),--time $(DRC_RUN)/time.txt) -o $(DRC_RECORD)
+
+drc-coverage:
+	python3 scripts/drc_coverage.py count $(DRC_RECORDS)
 
 # --------------------------------------------------------------------------
 # Picture and checks
@@ -516,13 +605,27 @@ model-test:
 script-test:
 	! python3 scripts/check_no_slvt.py tests/cases/slvt_netlist_bad.v
 	! python3 scripts/check_no_slvt.py tests/cases/missing_netlist.v
-	python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_open.lef
-	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --lef tests/cases/abstract_m7_blocked.lef
+	python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --tech tests/cases/parent_tech.lef \
+	  --lef tests/cases/abstract_m7_open.lef
+	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --tech tests/cases/parent_tech.lef \
+	  --lef tests/cases/abstract_m7_blocked.lef
+	! python3 scripts/check_reserved_tracks.py tests/cases/reserved_tracks.def --tech tests/cases/parent_tech.lef \
+	  --lef tests/cases/parent_wide_strips.lef
 	python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends.tsv --limit 3
 	! python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_ends_bad.tsv --limit 3
 	python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_port_ends.tsv --limit 3
 	! python3 scripts/correlate_timing.py table --signoff tests/cases/correlation --ends tests/cases/correlation_port_ends_bad.tsv --limit 3
-	! python3 scripts/drc_coverage.py tests/cases/correlation --die 10 10 --gds tests/cases/pin_shift_old.lef
+	! python3 scripts/drc_coverage.py record tests/cases/correlation --draw 1 --layout tests/cases/drc_layout.txt \
+	  --gds-sha $$(sed -n 's/^gds *//p' tests/cases/drc_layout.txt) -o -
+	python3 scripts/drc_coverage.py count tests/cases/drc_layout.txt tests/cases/drc_passed.txt --covered 3
+	python3 scripts/drc_coverage.py count tests/cases/drc_layout.txt tests/cases/drc_passed.txt \
+	  tests/cases/drc_other_gds.txt tests/cases/drc_not_run.txt --covered 3
+	! python3 scripts/drc_coverage.py count tests/cases/drc_layout.txt tests/cases/drc_other_gds.txt \
+	  tests/cases/drc_not_run.txt
+	! python3 scripts/drc_coverage.py count tests/cases/drc_layout.txt tests/cases/drc_passed.txt \
+	  tests/cases/drc_malformed.txt
+	! python3 scripts/drc_coverage.py count tests/cases/drc_layout.txt tests/cases/drc_passed.txt \
+	  tests/cases/drc_failed.txt
 	python3 scripts/check_sdc_view.py tests/cases/sdc_view_good.sdc --netlist tests/cases/sdc_view_ports.v \
 	  --top sdc_view_top --clock clk_core=1176 --case scan_en=0
 	! python3 scripts/check_sdc_view.py tests/cases/sdc_view_bad.sdc --netlist tests/cases/sdc_view_ports.v \
@@ -666,6 +769,57 @@ fill-sim: $(FILL_RTL) $(FILL_BAD) tb/wpe_fill_tb.sv
 	  tb/wpe_fill_tb.sv > $(FILL_DIR)/kept_stuck.f
 	! $(call run_simulation,$(FILL_DIR)/kept_stuck.f,,wpe_fill_tb,$(SIM_SEED),$(FILL_DIR)/kept_stuck.log)
 	grep -q "^fill: fail" $(FILL_DIR)/kept_stuck.log
+
+# --------------------------------------------------------------------------
+# Formal proofs of the two mutant survivors
+# --------------------------------------------------------------------------
+# Each run is one task of a job in tb/formal, on copies of the RTL that
+# tb/formal/formal_copy.py makes in the build folder. A proof passes only as
+# a complete induction, a reach run only on its cover trace, and a broken
+# copy only when its named assertion fails. A time-out, an undecided proof or
+# a broken copy that passes fails the target.
+FORMAL_DIR      := $(BUILD)/formal
+FORMAL_JOBS     ?= 4
+FORMAL_TIMEOUT  := timeout 1260
+FORMAL_VARIANTS := design fit_mutant fit_broken plan_mutant plan_broken
+FORMAL_SOURCES  := $(wildcard tb/formal/*.sv) tb/formal/formal_copy.py
+FORMAL_RUNS     := fit_written.prove fit_written.mutant fit_written.cover fit_written.broken \
+                   plan_ready.prove plan_ready.mutant plan_ready.cover plan_ready.broken
+
+# Expected result of each run: status, then a line its log must hold
+formal_expect.prove  := PASS|successful proof by k-induction
+formal_expect.mutant := PASS|successful proof by k-induction
+formal_expect.cover  := PASS|reached cover statement
+formal_expect.broken := FAIL|failed assertion .*(record_lane_written|last_reads_apart)
+
+# The lost reset's runs alone: the plan-ready proof is still undecided
+FORMAL_FIT_RUNS := $(filter fit_written.%,$(FORMAL_RUNS))
+
+.PHONY: formal formal-runs formal-fit
+formal-fit: $(foreach run,$(FORMAL_FIT_RUNS),$(FORMAL_DIR)/$(run).txt)
+	cat $^
+
+
+formal:
+	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -k formal-runs; status=$$?; \
+	  cat $(foreach run,$(FORMAL_RUNS),$(FORMAL_DIR)/$(run).txt) 2>/dev/null; exit $$status
+
+formal-runs: $(foreach run,$(FORMAL_RUNS),$(FORMAL_DIR)/$(run).txt)
+
+$(FORMAL_DIR)/%/files.txt: design.json $(RTL) tb/formal/formal_copy.py
+	python3 tb/formal/formal_copy.py $* $(@D)
+
+$(FORMAL_DIR)/%.txt: $(foreach variant,$(FORMAL_VARIANTS),$(FORMAL_DIR)/$(variant)/files.txt) \
+                     $(FORMAL_SOURCES) tb/formal/fit_written.sby tb/formal/plan_ready.sby
+	@rm -f $@
+	TMPDIR=/tmp $(FORMAL_TIMEOUT) sby -f -j 1 -d $(FORMAL_DIR)/$* tb/formal/$(basename $*).sby \
+	  $(subst .,,$(suffix $*)) > $(FORMAL_DIR)/$*.log 2>&1 || (tail -5 $(FORMAL_DIR)/$*.log; exit 1)
+	expect='$(formal_expect$(suffix $*))'; \
+	  grep -q "^$${expect%%|*}" $(FORMAL_DIR)/$*/status \
+	  && grep -Eq "$${expect#*|}" $(FORMAL_DIR)/$*/logfile.txt \
+	  || (echo "$*: expected $${expect%%|*}, got $$(cat $(FORMAL_DIR)/$*/status)"; exit 1)
+	sed -n 's/.*summary: *\(successful.*\|reached.*\|failed assertion.*\|Elapsed clock.*\)/\1/p' \
+	  $(FORMAL_DIR)/$*/logfile.txt | sed 's/ at [^ ]* / /; s/^/$* /' > $@
 
 # --------------------------------------------------------------------------
 # Testbench at other moment lane counts: every case of design.json at each

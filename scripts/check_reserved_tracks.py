@@ -4,7 +4,7 @@
 # ==========================================================================
 """Fail if a signal wire or via of a routed DEF lies on a reserved track.
 
-Usage: scripts/check_reserved_tracks.py DEF --layer M7 --every 3 [--lef ABSTRACT]
+Usage: scripts/check_reserved_tracks.py DEF --layer M7 --every 3 [--lef ABSTRACT --tech TECH.lef]
 
 Every N-th track of the layer's X grid, counted from the first, is
 reserved.  Signal wires may not touch one, and supply straps on the layer
@@ -13,14 +13,18 @@ checked only where a wire on the layer ends on them.  A DEF without units, that
 grid, a NETS section or any signal wire on the layer fails.
 
 With --lef, the block's LEF abstract is held to the same tracks: no
-obstruction of the layer may come within a wire's spacing of a wire on a
-reserved track, and an abstract without an obstruction on the layer fails.
+obstruction of the layer may come closer to a wire on a reserved track than
+the technology LEF's spacing table asks for the wider of the two, with the
+obstruction at its design-rule width if it has one and else at its own
+width.  An abstract without an obstruction on the layer fails.
 """
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+from check_parent_route import obstruction_width, read_abstract, read_tech
 
 UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", re.M)
 TRACKS = re.compile(r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", re.M)
@@ -85,24 +89,6 @@ def supply_segments(text, layer):
     return segments
 
 
-def abstract_obstructions(text, layer):
-    """(x0, y0, x1, y1) in um of every obstruction of the layer in a LEF."""
-    section = re.search(r"^\s*OBS\b(.*?)^\s*END\b", text, re.M | re.S)
-    if not section:
-        raise ValueError("no OBS section")
-    rects = []
-    current = None
-    for line in section.group(1).splitlines():
-        words = line.replace(";", " ").split()
-        if not words:
-            continue
-        if words[0] == "LAYER":
-            current = words[1]
-        elif words[0] == "RECT" and current == layer:
-            rects.append(tuple(float(value) for value in words[1:5]))
-    return rects
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -110,6 +96,7 @@ def main():
     parser.add_argument("--every", type=int, default=3)
     parser.add_argument("--half-width", type=float, default=0.016, help="wire half width in um")
     parser.add_argument("--lef", help="LEF abstract of the block")
+    parser.add_argument("--tech", help="technology LEF, for the spacing table (with --lef)")
     args = parser.parse_args()
 
     try:
@@ -162,28 +149,38 @@ def main():
     # The abstract leaves room for a wire on each reserved track
     blocked = []
     if args.lef:
+        if not args.tech:
+            print("check_reserved_tracks: --lef needs --tech")
+            return 1
         try:
-            rects = abstract_obstructions(Path(args.lef).read_text(), args.layer)
+            tech = read_tech([args.tech])
+            abstract = read_abstract(args.lef, tech)
         except (OSError, UnicodeDecodeError, ValueError) as error:
             print(f"check_reserved_tracks: {args.lef}: cannot be read ({error})")
             return 1
+        if args.layer not in tech.layers or tech.dbu != dbu:
+            print(f"check_reserved_tracks: {args.tech}: no {args.layer}, or units other than the DEF's")
+            return 1
+        layer = tech.layers[args.layer]
+        rects = [(rect, obstruction_width(tech, args.layer, rect, rule_width))
+                 for name, rect, rule_width in abstract["obs"] if name == args.layer]
         if not rects:
             print(f"check_reserved_tracks: {args.lef}: no {args.layer} obstruction")
             return 1
-        keep = 3 * half / dbu
-        for x0, y0, x1, y1 in rects:
+        for rect, width in rects:
+            need = layer.spacing(max(width, 2 * half))
             for centre in reserved:
-                if x0 < centre / dbu + keep - 1e-6 and x1 > centre / dbu - keep + 1e-6:
-                    blocked.append((x0, y0, x1, y1, centre))
+                if rect[0] < centre + half + need and rect[2] > centre - half - need:
+                    blocked.append((rect, width, need, centre))
                     break
         if blocked:
             print(f"check_reserved_tracks: {args.lef}: FAIL, {len(blocked)} {args.layer} obstructions "
-                  f"on reserved tracks")
-            for x0, y0, x1, y1, centre in blocked[:5]:
-                print(f"  ({x0} {y0}) ({x1} {y1}) over track {centre}")
+                  f"too near a wire on a reserved track")
+            for rect, width, need, centre in blocked[:5]:
+                print(f"  {rect} read at width {width} needs {need} from the wire on track {centre}")
         else:
             print(f"check_reserved_tracks: {args.lef}: pass ({len(rects)} {args.layer} obstructions, "
-                  f"{len(reserved)} reserved tracks open)")
+                  f"{len(reserved)} reserved tracks open at the spacing table's distance)")
 
     if blocked and not failures:
         return 1
