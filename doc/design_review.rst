@@ -354,3 +354,78 @@ rule now in the flow and the run or test that covers it.
        pins, and the power share is stated as changed.
      - the drop figures of both grades in run 020, and
        ``doc/integration.rst`` section 7
+
+5. Findings on the hand-off of release 1.3.1
+============================================
+
+The plan for release 1.3.1 (a parent that routes over the abstract, further
+DRC draws, the two mutant survivors, a view manifest and the port budgets of
+each grade, with release 1.3's layout unchanged) was read against the
+requirements and release 1.3 before the work. Each row gives the finding,
+its severity, the rule now in the flow and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RH-1
+     - The abstract's M7 strips are 0.096 um wide obstructions, read at
+       their own width, so M7's spacing table asks 0.072 um beside them where
+       they leave 0.032 um to a bus wire. The reserved-track check and its
+       good case used the same 0.032 um and passed. The block's own M7 metal
+       is legal.
+     - high
+     - The abstract writer gives the M4, M5 and M7 obstructions the layer's
+       least width as design-rule width and stops if the routed DEF has wider
+       metal near an opening. The reserved-track check reads the spacing
+       table, and the wide-strip abstract is now a failing case.
+     - the parent trial of runs 022 and 023 (2,946 violations on release
+       1.3's abstract, none on 1.3.1's); ``make script-test``
+   * - RH-2
+     - With every used layer blocked over the block, each signal pin may lie
+       inside its own layer's obstruction, so a pin net shorts or finds no
+       access. The parent read-back compared pin names only.
+     - high
+     - Each pin is cut out with 0.024 um of clearance, checked against the
+       routed DEF's M4 and M5 metal. All 467 pins were covered in release
+       1.3's abstract. A case with one pin covered fails on that pin alone.
+     - the parent trial's pin nets and its covered-pin case (runs 022, 023)
+   * - RH-3
+     - The coverage script counts from clipped GDS files of draw folders that
+       a machine change loses, and stops at the first draw without a passing
+       report, so a draw killed for memory reads as a rule failure.
+     - medium
+     - One committed record a draw (seed, checksum, windows, verdict), the
+       count taken from the records, a draw that could not run listed to be
+       drawn again, coverage split into cell and macro windows with the open
+       windows listed. Draws start only while at most one sign-off run is
+       active.
+     - ``runs/drc/`` and the coverage table of run 023;
+       ``make script-test``
+   * - RH-4
+     - The plan-ready invariant fails at once on the search control alone,
+       whose result inputs are free; the lost reset shows only after about
+       2,600 cycles, so a shallow bounded run proves nothing; the project's
+       assertions sit in ``rtl/``, which the release freezes.
+     - medium
+     - Induction proofs outside ``rtl/`` on copies in ``build/formal``: the
+       lost reset on the fit with a written-since-reset flag a lane, the
+       plan-ready invariant on the search core with the SRAM data free, each
+       with a reach run and a broken copy. An undecided proof is no proof.
+     - ``make formal-fit`` (proved, depth 3; record reached at step 2,573);
+       ``make formal`` (plan-ready undecided, listed in ``tb/README.rst``)
+   * - RH-5
+     - A manifest that records each view's tool and version, repeated in the
+       integration notes, would name the layout tool outside ``tools/``.
+     - medium
+     - The manifest names the step that wrote each view and points to
+       ``tools/README.rst``, whose section 5 gives the tool of each step.
+     - the manifest of run 023 and ``doc/integration.rst`` section 2
+
+The shift-mode budgets are written as expressions, which ``make budgets`` now
+evaluates from the constraints (run 022, section 5).
