@@ -10,8 +10,9 @@ Ogee-WPE integration notes
 1. Block
 ========
 
-``ogee_wpe`` is delivered as a hardened block of release 1.3 (commit
-``938885e``, runs 020 and 021), in two speed grades of one layout: 850 MHz, the
+``ogee_wpe`` is delivered as a hardened block of release 1.3.1 (commit
+``8ffaf31``, runs 022 and 023), whose layout is release 1.3's (commit
+``938885e``, runs 020 and 021) byte for byte, in two speed grades of one layout: 850 MHz, the
 specification's grade, and 1,000 MHz. Both grades run the same function cycle
 for cycle and differ only in the clock period and the port budgets that the
 top must keep. The die is 284.256 x 226.800 um, with the core 279.936 x
@@ -32,6 +33,7 @@ Release  ID          Change seen at the ports and registers
 1.1      0x57504501  clock gates on the register banks, new outline; none
 1.2      0x57504502  ECO 1: ``CTRL[2]`` DONE_MASK keeps DONE out of ``ahb_irq``
 1.3      0x57504502  none; a 1,000 MHz grade beside the 850 MHz one
+1.3.1    0x57504502  none; release 1.3's layout with a new abstract and manifest
 =======  ==========  ==========================================================
 
 Release 1.3 drops into release 1.2's footprint. The floorplan stage places
@@ -69,7 +71,8 @@ View                        Contents
 ``ogee_wpe.gds``            layout, with the macros as the kit's abstracts
 ``ogee_wpe.v``              final netlist with scan, no supply pins
 ``ogee_wpe.lef``            abstract: pins on M4 and M5, supply pins on M9, every
-                            used layer blocked but M7 on the reserved tracks
+                            used layer blocked but the reserved M7 tracks and
+                            each signal pin (section 6)
 ``ogee_wpe_SS.lib``         timing model at SS, 0.63 V, 100 C, on the 850 MHz
                             constraints (``_TT`` 0.7 V, 25 C and ``_FF`` 0.77 V,
                             0 C alike); ``ogee_wpe_1ghz_SS.lib`` and the rest on
@@ -99,8 +102,41 @@ clock pins, the one nearest the mean clock arrival at the registers.
 
 ``make views`` also reads the abstract and each model back in a parent netlist
 that holds one instance of ``ogee_wpe`` (``flow/parent.tcl``), timed on its
-grade's functional constraints. In run 021 the abstract's 467 signal pins
+grade's functional constraints. In run 023 the abstract's 467 signal pins
 and each model's pins agreed (section 5).
+
+``make views`` also writes ``build/views/manifest.txt``, which gives each
+view's size, SHA-256 and the step that wrote it, with the final database and
+the commit that the views come from. ``tools/README.rst`` (section 5) gives the
+tool and version of each step. ``scripts/view_manifest.py check MANIFEST
+FOLDER`` holds a set of received views to a manifest and fails on any changed
+byte. The table gives the manifest of release 1.3.1 from run 023, written from
+commit ``8ffaf31`` and the final database ``cdd04bf097fd...``; the whole
+manifest, with full checksums, is ``runs/023_views_manifest.txt``.
+
+==========================  ===========  ===================  =================
+View                              Bytes  SHA-256              Written by
+==========================  ===========  ===================  =================
+``ogee_wpe.gds``            192,488,678  ``0515df26fc5a...``  GDS merge
+``ogee_wpe.lef``                171,392  ``bd21ddf5f756...``  abstract
+``ogee_wpe.spef``           160,358,513  ``ba90299b03bd...``  extraction
+``ogee_wpe.v``               48,848,811  ``045f9236257a...``  layout database
+``ogee_wpe_1ghz_FF.lib``      1,230,693  ``6005de5afc14...``  timing model
+``ogee_wpe_1ghz_SS.lib``      1,249,466  ``387b55d2b2fe...``  timing model
+``ogee_wpe_1ghz_TT.lib``      1,244,705  ``22b25aabf712...``  timing model
+``ogee_wpe_1ghz_func.sdc``      222,533  ``105f979d7bdb...``  layout database
+``ogee_wpe_FF.lib``           1,230,688  ``08ac6eac4c5a...``  timing model
+``ogee_wpe_SS.lib``           1,249,461  ``cf0562c9c695...``  timing model
+``ogee_wpe_TT.lib``           1,244,700  ``e7249b23a01d...``  timing model
+``ogee_wpe_func.sdc``           222,533  ``898fa5555b2e...``  layout database
+``ogee_wpe_shift.sdc``          222,961  ``638bc3970f9d...``  layout database
+``pin_order.cfg``                   780  ``1794be99c912...``  repository copy
+``setup_tech.py``                 8,798  ``6e1b1c796d6f...``  repository copy
+==========================  ===========  ===================  =================
+
+A second build (run 022's working build) gave every view byte for byte but
+the SPEF, whose header carries the time of its extraction. Its 160 MB differ
+in that line alone.
 
 3. Pins and edges
 =================
@@ -172,24 +208,26 @@ the same share of the core period outside the block as at 850 MHz: 45% on the
 cache ports and 40% on the result stream. The top must keep each input's
 minimum outside delay at 0 ps or more from that same arrival. It is the hold
 budget of every input: the block has no margin of its own beyond the slack in
-the table. The table gives sign-off's slack of run 020, the worst over each
-interface's inputs and outputs, at SS for setup and FF for hold (``make
-budgets``); the scan row is shift mode at 100 MHz, which both grades share.
+the table. The table gives sign-off's slack of run 022, the worst over each
+interface's inputs and outputs, at SS for setup and FF for hold, as ``make
+budgets`` prints it. The budget of each row is read from that grade's own
+constraints, and the scan row is shift mode at 100 MHz, which both grades
+share.
 
-=======================  =====  =======  ====================  ==================
-Interface and grade      Edge   Budget   Setup at SS,          Hold at FF,
-                                         in / out (ps)         in / out (ps)
-=======================  =====  =======  ====================  ==================
-reference cache, 850     north  530 ps   +257.2 / +315.3       +15.6 / +76.1
-reference cache, 1,000   north  450 ps   +161.2 / +219.3       +15.6 / +76.1
-result stream, 850       south  470 ps   +169.5 / +424.5       +97.5 / +58.4
-result stream, 1,000     south  400 ps   +63.5 / +318.5        +97.5 / +58.4
-AHB-Lite, both           west   1.25 ns  +651.2 / +947.2       +29.2 / +71.6
-scan, shift mode         east   3 ns     +6,501.0 / +6,404.6   +46.0 / +125.8
-=======================  =====  =======  ====================  ==================
+=======================  =====  ========  ====================  ==================
+Interface and grade      Edge   Budget    Setup at SS,          Hold at FF,
+                                          in / out (ps)         in / out (ps)
+=======================  =====  ========  ====================  ==================
+reference cache, 850     north  530 ps    +257.2 / +315.3       +15.6 / +76.1
+result stream, 850       south  470 ps    +169.5 / +424.5       +97.5 / +58.4
+AHB-Lite, 850            west   1,250 ps  +651.2 / +947.2       +29.2 / +71.6
+scan, 850                east   3,000 ps  +6,501.0 / +6,404.6   +46.0 / +125.8
+reference cache, 1,000   north  450 ps    +161.2 / +219.3       +15.6 / +76.1
+result stream, 1,000     south  400 ps    +63.5 / +318.5        +97.5 / +58.4
+AHB-Lite, 1,000          west   1,250 ps  +651.2 / +947.2       +29.2 / +71.6
+scan, 1,000              east   3,000 ps  +6,501.0 / +6,404.6   +46.0 / +125.8
+=======================  =====  ========  ====================  ==================
 
-``make budgets`` labels every run with the 850 MHz budgets; the 1,000 MHz
-budgets above are those of ``constraints/ogee_wpe_1ghz_func.sdc``.
 Hold is the same in both grades, since the layout and the hold budgets are
 one.
 
@@ -224,21 +262,38 @@ scan, 1,000             input      +1,307.3  +1,430.0  +1,498.0  +310.0   +223.2
 scan, 1,000             output     +1,186.6  +1,357.7  +1,452.1  +493.1   +343.0   +251.5
 ======================  =========  ========  ========  ========  =======  =======  =======
 
-No parent design has yet timed the block in place, balanced its own tree to
-the block's insertion delay, or checked the block's abstract in a top-level
-route.
+No parent design has yet timed the block in place or balanced its own tree
+to the block's insertion delay.
 
 6. Routing over the block
 =========================
 
 Every third M7 track is left free of the block's metal over the whole die,
-1,481 tracks in all in releases 1.1 to 1.3 (1,497 at release 1.0), for the chip's
-video buses. The LEF abstract blocks each
-used layer over the block, with M7 open on those tracks: 1,481 strips keep a
-wire's spacing from each reserved track (``flow/abstract_tracks.py``), and
-``scripts/check_reserved_tracks.py --lef`` holds the abstract to the same
-tracks as the routed DEF. M8 and M9 are the block's supply straps and are not
+1,481 tracks in all in releases 1.1 to 1.3 (1,497 at release 1.0), for the
+chip's video buses. M8 and M9 are the block's supply straps and are not
 available to the top.
+
+The LEF abstract blocks each used layer over the block and is opened where
+the top must reach (``flow/abstract_tracks.py``). On M7 it leaves the reserved
+tracks open between 1,481 strips. Each signal pin is cut out of its layer's
+obstruction with 0.024 um of clearance. The obstructions of M4, M5 and M7
+carry the layer's least width as design-rule width, because the block's
+metal beside every opening is of that width, and the writer stops if the
+routed DEF has wider metal there. ``scripts/check_reserved_tracks.py --lef``
+holds the abstract to M7's spacing table. Release 1.3's abstract had wide M7
+strips and covered pins; its layout is unchanged, and only the abstract of
+release 1.3.1 routes clean.
+
+A parent trial of release 1.3.1's abstract (``make parent-route``, run 022 and
+run 023) routed one bus net on each reserved track from beyond the north
+edge to beyond the south edge, and one net from each of the 467 signal pins
+to a parent pin on the same edge, on M2 to M7. Every net routed with no open
+and no router violation, no wire came nearer an obstruction than the spacing
+table allows, and every bus net ran on its own track over the whole block
+with no jog and no via. The parent must still plan its own grid on M8 and
+M9, which the block blocks entirely, and judge crosstalk on the buses, since
+the block's own M7 wires run at minimum spacing beside the reserved tracks.
+The trial judges neither.
 
 7. Power
 ========

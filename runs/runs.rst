@@ -52,6 +52,9 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 020i  938885e  sign-off, 1G    +46.2   0       +15.0  0         0       10,970 um2  020_speed_grade_signoff
 021a  938885e  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  021_release_1_3
 021b  938885e  sign-off, 1G    +46.2   0       +15.0  0         0       10,970 um2  021_release_1_3
+022a  0b31796  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  022_handoff_completion
+022b  0b31796  sign-off, 1G    +46.2   0       +15.0  0         0       10,970 um2  022_handoff_completion
+023a  8ffaf31  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  023_release_1_3_1
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -109,3 +112,11 @@ Rows 021a and 021b are release 1.3: a clean checkout of ``938885e`` with an
 empty ``build/``, ``make signoff`` without the record option (both grades),
 ``signoff run --release`` for each grade and ``make views``; its layout is
 byte for byte run 020's.
+Rows 022a and 022b rebuild release 1.3's layout on a new machine and judge it
+again, in the working build of release 1.3.1; its DEF and GDS are byte for
+byte run 021's, and the record option left ``runs/signoff.csv`` unchanged.
+Row 023a is release 1.3.1 at 850 MHz: a clean checkout of ``8ffaf31`` with
+an empty ``build/`` beside a copy of the locked files, ``make signoff``
+without the record option, ``signoff run --release`` and ``make views``, with
+the parent trial and the manifest. Its 1,000 MHz runs had not ended when the
+record was written.
