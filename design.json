@@ -73,7 +73,10 @@
       "+case=dr9_fit",
       "+case=edges",
       "+case=search",
-      "+case=done_mask"
+      "+case=done_mask",
+      "+case=context_above",
+      "+case=done_held",
+      "+case=counters_kept"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 104000                      # twice the planned 52,000
+cells = 52000                       # the planned size
 
 [limits]
 ir_drop_pct = 3

@@ -882,6 +882,14 @@ module ogee_wpe_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
   endtask
 
+  // JOB_CYCLES and STRIP_CYCLES still give the last completed job and strip pass
+  task automatic expect_counters_kept(string what);
+    if (!counters_known)
+      fail({what, ": no completed job to compare the counters with"});
+    reg_expect(REG_JOB_CYCLES, job_counted_cycles, {what, ": JOB_CYCLES of the last completed job"});
+    reg_expect(REG_STRIP_CYCLES, job_counted_strip, {what, ": STRIP_CYCLES of the last completed strip pass"});
+  endtask
+
   task automatic ahb_idle(int cycles);
     repeat (cycles) @(posedge clk_ahb);
   endtask
@@ -901,6 +909,10 @@ module ogee_wpe_tb;
   int  abort_records       = -1;
   int  abort_cycles        = -1;
   bit  abort_hold_result   = 1'b0;
+  bit  abort_without_beats = 1'b0;
+  int  abort_wait_cycles   = 0;
+  bit  abort_counters_kept = 1'b0;
+  bit  counters_known      = 1'b0;
   int  jobs_run            = 0;
   string mask_plan         = "";
   int  mask_level          = 0;
@@ -1017,6 +1029,7 @@ module ogee_wpe_tb;
                      results[1].rdata, FIT_DEFAULT));
 
     irq_enable = 1'b0;
+    counters_known = 1'b0;
     reg_expect(REG_ID, ID_VALUE, "ID after an AHB reset");
     reg_expect(REG_CTRL, 32'h0, "CTRL after an AHB reset");
     reg_expect(REG_STATUS, 32'h0, "STATUS after an AHB reset");
@@ -1439,6 +1452,8 @@ module ogee_wpe_tb;
             fail("job stalled before its abort point");
         end
       end
+      if (abort_counters_kept)
+        expect_counters_kept("before the abort");
       if (abort_hold_result) begin
         res_hold = 1'b1;
         while (!res_valid) begin
@@ -1447,9 +1462,10 @@ module ogee_wpe_tb;
             fail("no record offered before the abort");
         end
       end
+      repeat (abort_wait_cycles) @(posedge clk_core);
 
-      // the reset must meet beats in flight
-      while (outstanding_beats() < 2) begin
+      // the reset must meet beats in flight, unless the job has fetched all
+      while (!abort_without_beats && outstanding_beats() < 2) begin
         @(posedge clk_core);
         if (core_cycle > deadline)
           fail("no beats outstanding before the abort");
@@ -1464,9 +1480,12 @@ module ogee_wpe_tb;
         fail("job record of an aborted job");
       $display("job %0d (q%0d r%0d pass %0d strips %0d+%0d) aborted after %0d of %0d records",
                job_index, quadrant, reference, pass, first, count, job_received, job_total);
-      abort_records     = -1;
-      abort_cycles      = -1;
-      abort_hold_result = 1'b0;
+      abort_records       = -1;
+      abort_cycles        = -1;
+      abort_hold_result   = 1'b0;
+      abort_without_beats = 1'b0;
+      abort_wait_cycles   = 0;
+      abort_counters_kept = 1'b0;
       return;
     end
 
@@ -1517,6 +1536,7 @@ module ogee_wpe_tb;
     if (irq_enable && !ahb_irq)
       fail("interrupt low with DONE set");
     job_counts_known   = 1'b1;
+    counters_known     = 1'b1;
     job_counted_cycles = job_record_cycles;
     job_counted_strip  = data;
     reg_write(REG_STATUS, STATUS_DONE);
@@ -1892,6 +1912,10 @@ module ogee_wpe_tb;
       "abort_records":     abort_records = a;
       "abort_cycles":      abort_cycles = a;
       "abort_hold_result": abort_hold_result = 1'b1;
+      "abort_without_beats": abort_without_beats = 1'b1;
+      "abort_wait":        abort_wait_cycles = a;
+      "abort_counters_kept": abort_counters_kept = 1'b1;
+      "counters_kept":     expect_counters_kept("counters_kept");
       "register_test":     register_test();
       "test_mode_reset":   test_mode_reset();
       "figure":            report_figure(a);
