@@ -355,6 +355,27 @@ class ContextTests(unittest.TestCase):
         fresh = engine.run_job(0, 1, False, True, 4, 1)
         self.assertEqual(decode_record(fresh[240])["regions"], 15)
 
+    def test_strip_above_of_another_target(self):
+        settings = Engine(warn=None).settings
+        alone = unweighted_strip("workload", 2, 3, 7, None, settings)
+        # A job of no strips starts the context of another quadrant and
+        # reference: the stored row of strip 6 is not its strip above
+        engine = Engine(warn=None)
+        engine.run_job(1, 0, False, False, 6, 1)
+        engine.run_job(2, 3, False, False, 7, 0)
+        continued = engine.run_job(2, 3, False, False, 7, 1)
+        self.assertEqual([decode_record(r)["cost"] for r in continued[:240]],
+                         [b.cost for b in alone.blocks])
+        # A weighted job of no strips leaves the stored row in use
+        engine = Engine(warn=None)
+        engine.run_job(2, 3, False, True, 6, 1)
+        above = unweighted_strip("workload", 2, 3, 6, None, settings).bottom_row()
+        self.assertTrue(engine.run_job(2, 3, True, False, 6, 0))
+        continued = engine.run_job(2, 3, False, False, 7, 1)
+        expected = unweighted_strip("workload", 2, 3, 7, above, settings)
+        self.assertEqual([decode_record(r)["cost"] for r in continued[:240]],
+                         [b.cost for b in expected.blocks])
+
     def test_abort_clears_context(self):
         engine = Engine(warn=None)
         engine.run_job(0, 0, False, True, 0, 0)

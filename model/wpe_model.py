@@ -217,8 +217,10 @@ class Engine:
         records = []
 
         if weighted:
-            # The weighted pass loads the fetched first vectors over the stored bottom row
-            self.vector_store = None
+            # A weighted strip loads its fetched first vectors over the stored
+            # bottom row; a weighted job of no strips loads nothing
+            if count > 0:
+                self.vector_store = None
             for strip in range(first, first + count):
                 key = (quadrant, reference, strip)
                 if key not in self.first_vector_memory:
@@ -238,7 +240,7 @@ class Engine:
                 above = None
                 if strip != first and strip % STRIPS_PER_HALF != 0:
                     above = self.vector_store[3]
-                elif continues and strip % STRIPS_PER_HALF != 0 and self.vector_store is not None:
+                elif continues and strip % STRIPS_PER_HALF != 0:
                     above = self.strip_above(quadrant, reference, strip)
                 result = unweighted_strip(self.picture, quadrant, reference, strip, above, settings)
                 records += [vector_record(1, strip, block.index, block.vector, block.cost)
@@ -262,11 +264,10 @@ class Engine:
         return records
 
     def strip_above(self, quadrant, reference, strip):
-        if self.vector_store is None:
-            self.note(f"strip {strip}: vector store never written, (0, 0) used")
-            return [(0, 0)] * BLOCK_COLUMNS
-        if self.vector_store[:3] != (quadrant, reference, strip - 1):
-            self.note(f"strip {strip}: vector store holds strip {self.vector_store[2]}")
+        """The stored bottom row, when it is the strip directly above in the same
+        quadrant and reference; otherwise None, no neighbours above."""
+        if self.vector_store is None or self.vector_store[:3] != (quadrant, reference, strip - 1):
+            return None
         return self.vector_store[3]
 
     def note(self, text):

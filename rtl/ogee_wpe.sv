@@ -100,6 +100,8 @@ module ogee_wpe
   logic        job_rejected;
   logic [31:0] strip_cycles_core;
   logic [31:0] job_cycles_core;
+  logic        strip_counted_core;
+  logic        job_counted_core;
   logic [5:0]  strips_done_core;
 
   wpe_ahb_regs u_ahb_regs (
@@ -149,6 +151,8 @@ module ogee_wpe
     .job_rejected       (job_rejected),
     .strip_cycles_core  (strip_cycles_core),
     .job_cycles_core    (job_cycles_core),
+    .strip_counted_core (strip_counted_core),
+    .job_counted_core   (job_counted_core),
     .strips_done_core   (strips_done_core)
   );
 
@@ -170,6 +174,7 @@ module ogee_wpe
   logic        job_record_valid;
   logic [63:0] job_record;
   logic        job_record_ready;
+  logic        records_sent;
 
   wpe_job_ctrl u_job_ctrl (
     .clk                (clk_core),
@@ -193,6 +198,9 @@ module ogee_wpe
     .record_valid       (job_record_valid),
     .record             (job_record),
     .record_ready       (job_record_ready),
+    .records_sent       (records_sent),
+    .strip_counted      (strip_counted_core),
+    .job_counted        (job_counted_core),
     .strip_cycles       (strip_cycles_core),
     .job_cycles         (job_cycles_core),
     .strips_done        (strips_done_core)
@@ -421,6 +429,7 @@ module ogee_wpe
     .job_valid    (job_record_valid),
     .job_record   (job_record),
     .job_ready    (job_record_ready),
+    .empty        (records_sent),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .res_data     (res_data)

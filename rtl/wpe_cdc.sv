@@ -26,13 +26,18 @@ module wpe_cdc
   input  logic        job_rejected,
   input  logic [31:0] strip_cycles_core,
   input  logic [31:0] job_cycles_core,
+  input  logic        strip_counted_core,
+  input  logic        job_counted_core,
   input  logic [5:0]  strips_done_core
 );
 
   // Start runs a four-phase handshake from the AHB side to the core. The
   // report handshake runs the other way and repeats while a job is active,
   // each time carrying a snapshot of the counters. The last snapshot of a job
-  // is marked final and carries the done or rejected outcome.
+  // is marked final and carries the done or rejected outcome. A counter is
+  // copied only once the core has completed a strip pass or a job since its
+  // reset, so the AHB registers keep the last completed counts across a core
+  // reset.
 
   logic        start_req;
   logic        start_ack;
@@ -41,6 +46,8 @@ module wpe_cdc
 
   logic [31:0] report_strip_cycles;
   logic [31:0] report_job_cycles;
+  logic        report_strip_counted;
+  logic        report_job_counted;
   logic [5:0]  report_strips_done;
   logic        report_final;
   logic        report_rejected;
@@ -118,10 +125,14 @@ module wpe_cdc
         start_req <= 1'b1;
       end
 
-      if (capture) begin
+      if (capture & report_strip_counted) begin
         strip_cycles_ahb <= report_strip_cycles;
-        job_cycles_ahb   <= report_job_cycles;
-        strips_done_ahb  <= report_strips_done;
+      end
+      if (capture & report_job_counted) begin
+        job_cycles_ahb <= report_job_cycles;
+      end
+      if (capture) begin
+        strips_done_ahb <= report_strips_done;
       end
     end
   end
@@ -218,11 +229,13 @@ module wpe_cdc
       rejected_pending <= job_rejected;
     end
     if (load) begin
-      report_strip_cycles <= strip_cycles_core;
-      report_job_cycles   <= job_cycles_core;
-      report_strips_done  <= strips_done_core;
-      report_final        <= final_pending;
-      report_rejected     <= rejected_pending;
+      report_strip_cycles  <= strip_cycles_core;
+      report_job_cycles    <= job_cycles_core;
+      report_strip_counted <= strip_counted_core;
+      report_job_counted   <= job_counted_core;
+      report_strips_done   <= strips_done_core;
+      report_final         <= final_pending;
+      report_rejected      <= rejected_pending;
     end
   end
 

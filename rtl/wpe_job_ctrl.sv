@@ -31,6 +31,10 @@ module wpe_job_ctrl
   output logic        record_valid,
   output logic [63:0] record,
   input  logic        record_ready,
+  input  logic        records_sent,
+
+  output logic        strip_counted,
+  output logic        job_counted,
 
   output logic [31:0] strip_cycles,
   output logic [31:0] job_cycles,
@@ -44,7 +48,8 @@ module wpe_job_ctrl
     STRIP,
     RUN,
     FIT,
-    RECORD
+    RECORD,
+    DRAIN
   } state_t;
 
   state_t      state;
@@ -118,6 +123,8 @@ module wpe_job_ctrl
       record_valid      <= 1'b0;
       strip_cycles      <= '0;
       job_cycles        <= '0;
+      strip_counted     <= 1'b0;
+      job_counted       <= 1'b0;
       strips_done       <= '0;
       context_valid     <= 1'b0;
       fit_valid         <= 1'b0;
@@ -166,6 +173,7 @@ module wpe_job_ctrl
             end else begin
               record_valid <= 1'b1;
               job_cycles   <= job_counter;
+              job_counted  <= 1'b1;
               state        <= RECORD;
             end
           end else if (fill_ready) begin
@@ -176,9 +184,10 @@ module wpe_job_ctrl
 
         RUN: begin
           if (strip_finished) begin
-            strips_done  <= strips_done + 6'd1;
-            strip_cycles <= strip_counter;
-            state        <= STRIP;
+            strips_done   <= strips_done + 6'd1;
+            strip_cycles  <= strip_counter;
+            strip_counted <= 1'b1;
+            state         <= STRIP;
           end
         end
 
@@ -187,13 +196,22 @@ module wpe_job_ctrl
             fit_valid    <= 1'b1;
             record_valid <= 1'b1;
             job_cycles   <= job_counter;
+            job_counted  <= 1'b1;
             state        <= RECORD;
           end
         end
 
+        // The job ends once its job record, the last record it gives, has
+        // left the output stage on the result stream
         RECORD: begin
           if (record_ready) begin
             record_valid <= 1'b0;
+            state        <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (records_sent) begin
             job_end      <= 1'b1;
             job_rejected <= 1'b0;
             state        <= IDLE;

@@ -18,6 +18,7 @@ module wpe_out (
   input  logic        job_valid,
   input  logic [63:0] job_record,
   output logic        job_ready,
+  output logic        empty,
 
   // result stream
   output logic        res_valid,
@@ -81,6 +82,9 @@ module wpe_out (
       res_valid <= 1'b0;
     end
   end
+
+  // Nothing is held for the stream: every record taken has been transferred
+  assign empty = ~res_valid & ~spare_valid;
 
   always_ff @(posedge gated_clk) begin
     if (advance) begin

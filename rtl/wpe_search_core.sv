@@ -105,6 +105,8 @@ module wpe_search_core
   logic         held_clear;
   logic         held_valid;
   logic [5:0]   held_strip;
+  logic [1:0]   held_quadrant;
+  logic [3:0]   held_reference;
   logic [13:0]  item_vector;
   logic [511:0] luma_data;
   logic [1:0]   luma_row_phase;
@@ -150,6 +152,8 @@ module wpe_search_core
     .held_clear               (held_clear),
     .held_valid               (held_valid),
     .held_strip               (held_strip),
+    .held_quadrant            (held_quadrant),
+    .held_reference           (held_reference),
     .item_valid               (mom_item_valid),
     .item_chroma              (mom_item.chroma),
     .item_word                (mom_item.word),
@@ -224,9 +228,13 @@ module wpe_search_core
     .read_vector   (store_read_vector),
     .held_set      (held_set),
     .held_clear    (held_clear),
-    .held_strip_in (strip_cfg.strip),
-    .held_valid    (held_valid),
-    .held_strip    (held_strip)
+    .held_strip_in     (strip_cfg.strip),
+    .held_quadrant_in  (strip_cfg.quadrant),
+    .held_reference_in (strip_cfg.reference),
+    .held_valid        (held_valid),
+    .held_strip        (held_strip),
+    .held_quadrant     (held_quadrant),
+    .held_reference    (held_reference)
   );
 
   // ------------------------------------------------------------------------

@@ -56,6 +56,8 @@ module wpe_search_ctrl
   output logic         held_clear,
   input  logic         held_valid,
   input  logic [5:0]   held_strip,
+  input  logic [1:0]   held_quadrant,
+  input  logic [3:0]   held_reference,
 
   // moment item fields other than the pixels
   output logic         item_valid,
@@ -512,7 +514,9 @@ module wpe_search_ctrl
             prefetch_count   <= '0;
             next_first_valid <= 1'b0;
             above_use        <= ~strip_cfg.pass & strip_cfg.above_valid & held_valid
-                              & (held_strip + 6'd1 == strip_cfg.strip);
+                              & (held_strip + 6'd1 == strip_cfg.strip)
+                              & (held_quadrant == strip_cfg.quadrant)
+                              & (held_reference == strip_cfg.reference);
             above_present    <= '0;
           end
         end

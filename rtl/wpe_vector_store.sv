@@ -22,12 +22,17 @@ module wpe_vector_store (
   input  logic [7:0]   read_block,
   output logic [13:0]  read_vector,
 
-  // bottom row held for the next strip
+  // bottom row held for the next strip, with the strip, quadrant and
+  // reference it came from
   input  logic         held_set,
   input  logic         held_clear,
   input  logic [5:0]   held_strip_in,
+  input  logic [1:0]   held_quadrant_in,
+  input  logic [3:0]   held_reference_in,
   output logic         held_valid,
-  output logic [5:0]   held_strip
+  output logic [5:0]   held_strip,
+  output logic [1:0]   held_quadrant,
+  output logic [3:0]   held_reference
 );
 
   // Block b is in macro b[1], word b[7:2], half b[0]. A beat takes four
@@ -106,11 +111,15 @@ module wpe_vector_store (
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_valid <= 1'b0;
-      held_strip <= '0;
+      held_valid     <= 1'b0;
+      held_strip     <= '0;
+      held_quadrant  <= '0;
+      held_reference <= '0;
     end else if (held_set) begin
-      held_valid <= 1'b1;
-      held_strip <= held_strip_in;
+      held_valid     <= 1'b1;
+      held_strip     <= held_strip_in;
+      held_quadrant  <= held_quadrant_in;
+      held_reference <= held_reference_in;
     end else if (held_clear) begin
       held_valid <= 1'b0;
     end

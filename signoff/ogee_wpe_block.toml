@@ -182,5 +182,5 @@ reason = "job settings are held while the start request is up and taken by the c
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.report_strips_done", "u_cdc.report_strip_cycles", "u_cdc.report_job_cycles", "u_cdc.report_rejected", "u_cdc.report_final"]
+from   = ["u_cdc.report_strips_done", "u_cdc.report_strip_cycles", "u_cdc.report_job_cycles", "u_cdc.report_strip_counted", "u_cdc.report_job_counted", "u_cdc.report_rejected", "u_cdc.report_final"]
 reason = "counter and status snapshots are held while the report request is up and taken only after its synchronized request"
