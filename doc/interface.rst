@@ -68,8 +68,9 @@ scan_out            out   8                  scan chain outputs
 ------------
 
 A request is transferred in a cycle in which ``rc_req_valid`` and
-``rc_req_ready`` are both high. It asks for one beat. The fields are listed
-below.
+``rc_req_ready`` are both high. Once ``rc_req_valid`` is high, it and the
+request fields hold until the request is transferred. It asks for one beat.
+The fields are listed below.
 
 ==============  ===============================  ============================
 Field           Kind 0 and 1 (pictures)          Kind 2 (first vectors)
@@ -96,15 +97,17 @@ of one block, ``x`` in bits [6:0] and ``y`` in bits [14:8]. Other bits are not
 read.
 
 The block has at most 16 requests outstanding and keeps ``rc_rsp_ready`` high
-except in reset. After each core reset it sends one flush request with tag 0
-and drops every beat until a beat with tag 0 returns. Outside the flush it
+except in reset. After each core reset it sends one flush request (tag 0,
+quadrant 0, reference 0, luma, row 0, group 0) and drops every beat until a
+beat with tag 0 returns. Outside the flush it
 drops every beat whose tag is not the running job's.
 
 3. Result stream
 ================
 
 A record is transferred in a cycle in which ``res_valid`` and ``res_ready``
-are both high. ``res_ready`` may be held low for any time, and the block then
+are both high. Once ``res_valid`` is high, it and ``res_data`` hold until the
+record is transferred. ``res_ready`` may be held low for any time, and the block then
 stalls its work at the next record. Bits [63:60] give the record type.
 
 3.1 Vector records
@@ -168,8 +171,14 @@ Bits       Field         Meaning
 [49:44]    first strip
 [43:38]    strips        strips completed
 [37:32]    zero
-[31:0]     cycles        core cycles from start to this record
+[31:0]     cycles        core cycles from the cycle in which the
+                         core takes START to the one in which it
+                         forms the job record, a wait for the flush
+                         included
 =========  ============  ===========================================
+
+The core takes a START a few cycles after the write, through the crossing, or
+once a job hidden by an AHB reset has ended.
 
 4. Register map
 ===============
@@ -177,7 +186,9 @@ Bits       Field         Meaning
 The slave takes 32-bit aligned accesses with zero wait states. Another size
 or an unaligned address gets an ERROR response. A write to CTRL while BUSY
 takes one wait state, because START is only known from the write data. It
-then completes with OKAY if START is 0, or with ERROR if START is 1. An unmapped address reads 0
+then completes with OKAY if START is 0, or with ERROR if START is 1. BUSY is
+taken at the end of the wait state, so a START whose job has ended by then
+completes with OKAY and starts the next job. An unmapped address reads 0
 and ignores writes. The table lists the registers.
 
 ======  ============  ====  ==========  ==========================================
@@ -195,21 +206,34 @@ Offset  Name          Type  Reset       Fields
 0x14    FIT           job   0x00660040  [15:0] LIMIT, [18:16] LUMA_DENOM,
                                         [22:20] CHROMA_DENOM
 0x18    STRIP_CYCLES  RO    0x0         core cycles of the last completed strip pass
-0x1C    JOB_CYCLES    RO    0x0         core cycles of the last completed job
+0x1C    JOB_CYCLES    RO    0x0         core cycles of the last completed job,
+                                        as its job record's cycles field
+                                        (section 3.3)
 0x20    STRIPS_DONE   RO    0x0         strips completed in the current or last job
 ======  ============  ====  ==========  ==========================================
+
+Bits outside the listed fields read 0 and ignore writes, and a write to a
+read-only register completes with OKAY and changes nothing.
 
 STATUS bits DONE, ABORTED and REJECTED are sticky and cleared by writing 1.
 BUSY and CORE_RESET are read only. ``ahb_irq`` is IRQ_EN and ((DONE and not
 DONE_MASK) or ABORTED or REJECTED). A job with ``FIRST_STRIP + STRIP_COUNT``
-over 34 is rejected.
+over 34 is rejected. DONE is set once the job record has left on ``res_*``.
+A rejected job sets REJECTED, not DONE. CORE_RESET follows the core's internal
+reset through a two-stage synchronizer, two to three AHB cycles later, as the
+core enters reset and as it leaves it.
+
+For STRIP_CYCLES and STRIPS_DONE, a strip pass is completed when its fill,
+its search and, in the unweighted pass, its moments have ended, which can be
+before its last records leave the block.
 
 DONE_MASK lets firmware that follows jobs on the result stream take interrupts
 for errors alone, without clearing DONE after every job. DONE is still set and
 read in STATUS while it is masked. DONE_MASK is written and read exactly as
 IRQ_EN: every CTRL write that completes with OKAY loads both, a CTRL write
 refused with ERROR loads neither, and a read of CTRL in the cycle after a write
-sees the written value. With DONE_MASK at 0 the block behaves as revision 1.
+sees the written value. A CTRL write that takes the wait state loads them at
+the end of the wait state. With DONE_MASK at 0 the block behaves as revision 1.
 
 The low byte of ID is the revision. The table lists the revisions.
 
@@ -230,35 +254,48 @@ Release   ID          Change
 The table gives the outcome wherever two requests meet on one register or
 resource.
 
-==========================================  ======================================
+==========================================  ==========================================
 Case                                        Outcome
-==========================================  ======================================
+==========================================  ==========================================
 Write to JOB, SEARCH or FIT while BUSY      ERROR response, register unchanged
-START while BUSY                            ERROR response, no second job
+START while BUSY                            ERROR response, no second job; BUSY is
+                                            taken at the end of the wait state
 Write 1 to a STATUS bit as it is set        the bit stays set
-CTRL write of DONE_MASK = 1 while DONE is   ``ahb_irq`` falls at the end of the
-set                                         write's data phase unless ABORTED or
-                                            REJECTED is set
+CTRL write of DONE_MASK = 1 while DONE is   ``ahb_irq`` falls at the end of the write's
+set                                         data phase, or of its wait state when it
+                                            takes one, unless ABORTED or REJECTED is
+                                            set
 DONE sets while DONE_MASK is 1              DONE reads 1, ``ahb_irq`` unchanged
 START while CORE_RESET reads 1              no job, ABORTED set (software waits for
-                                            CORE_RESET to read 0, about two AHB
-                                            cycles after the core reset ends)
+                                            CORE_RESET to read 0, section 4)
 Core reset between job record and DONE      ABORTED may be set although the record
                                             was sent
 Core reset during a job                     job ends, ABORTED set, BUSY cleared,
                                             no job record, CORE_RESET read 1
+                                            until the core leaves reset
+Core reset while no job runs                no STATUS bit is set; CORE_RESET reads 1
                                             until the core leaves reset
 Core reset with beats outstanding           old beats dropped by the flush
 Core reset while a record is offered        ``res_valid`` falls at the reset edge,
                                             the record is lost
 AHB reset during a job                      the job finishes and its job record
                                             goes out; the registers read defaults
-                                            and BUSY and DONE stay 0
+                                            and BUSY and DONE stay 0; STRIP_CYCLES,
+                                            JOB_CYCLES and STRIPS_DONE read 0, the
+                                            hidden job updates none of them, and they
+                                            follow the core again once a job started
+                                            after the reset runs
+START while a job hidden by an AHB reset    BUSY reads 1, and the job starts when the
+runs                                        hidden job has ended; its records follow
+                                            the hidden job's
+Core reset during a job hidden by an AHB    no STATUS bit for the hidden job; a START
+reset                                       waiting behind it ends with ABORTED and
+                                            no job
 AHB reset during an access                  the access has no effect
 ``res_ready`` low during a search or fit    work stops at its next record, no
                                             record lost or reordered
 Cache stops accepting requests              requests wait, results unchanged
-==========================================  ======================================
+==========================================  ==========================================
 
 6. Reset behaviour
 ==================

@@ -49,7 +49,7 @@ fit use bits [9:2] of each 10-bit sample, called the 8-bit sample below.
 
 A job is one pass over a run of consecutive strips of one quadrant against one
 reference, optionally followed by the fit. Its fields are written to the job
-registers (``doc/interface.rst``, section 5) and captured by the core when the
+registers (``doc/interface.rst``, section 4) and captured by the core when the
 job starts.
 
 Job control keeps a context register in the core domain: the quadrant, the
@@ -61,11 +61,12 @@ belongs to this quadrant and reference. A core reset clears it.
   that does not continue the context first clears the region store (256
   cycles) and marks the last fit invalid.
 * At the start of a strip, the vectors of the strip directly above are used as
-  neighbours only if the strip continues the context from the strip directly
-  above: the strip is neither 0 nor 17, and either it is not the job's first
-  or the job continues the context and no weighted job has run since the
-  strip above. A weighted job loads its fetched vectors over the stored bottom
-  row. Otherwise the top block row has no neighbours above it.
+  neighbours only when the stored bottom row holds that strip in the same
+  quadrant and reference, stored by the unweighted pass with no weighted job
+  of one strip or more since, the strip is neither 0 nor 17, and the strip is
+  not the job's first or the job continues the context. A weighted job loads
+  its fetched vectors over the stored bottom row, and one of no strips loads
+  nothing. Otherwise the top block row has no neighbours above it.
 * A weighted job leaves the context, the region store and the fit unchanged.
 * A fit uses every region measured since the store was last cleared.
 * A weighted job needs a valid fit of its own quadrant and reference.
@@ -237,11 +238,11 @@ never has more requests outstanding than the buffer has free entries, so
 ``rc_rsp_ready`` stays high except in reset.
 
 Tag 0 is reserved for a flush. After every core reset the fill sends one
-request with tag 0 (reference 0, luma, row 0, group 0) and drops every beat
-until a beat with tag 0 returns. Only then does a job start. Jobs take tags 1,
-2 and 3 in turn, and the fill drops a beat whose tag is not the running job's.
-Beats of the old job that return after a core reset are therefore dropped
-whatever the AHB side did.
+request (tag 0, quadrant 0, reference 0, luma, row 0, group 0) and drops every
+beat until a beat with tag 0 returns. Only then does a job start. Jobs take
+tags 1, 2 and 3 in turn, and the fill drops a beat whose tag is not the
+running job's. Beats of the old job that return after a core reset are
+therefore dropped whatever the AHB side did.
 
 4.3 Weighting lanes
 -------------------
@@ -316,7 +317,7 @@ fit and the number rejected.
 Records leave in the order their work completes: the 240 vector records of a
 strip in block order, the three parameter records (Y, Cb, Cr) after the fit,
 and one job record at the end of every job that is not aborted. The formats
-are in ``doc/interface.rst``, section 4.
+are in ``doc/interface.rst``, section 3.
 
 8. Throughput
 =============
