@@ -55,6 +55,8 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 022a  0b31796  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  022_handoff_completion
 022b  0b31796  sign-off, 1G    +46.2   0       +15.0  0         0       10,970 um2  022_handoff_completion
 023a  8ffaf31  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  023_release_1_3_1
+024a  473737c  sign-off, 850   +225.7  0       +15.0  0         0       11,000 um2  024_three_port_faults
+024b  473737c  sign-off, 1G    +61.1   0       +15.0  0         0       11,000 um2  024_three_port_faults
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -120,3 +122,7 @@ an empty ``build/`` beside a copy of the locked files, ``make signoff``
 without the record option, ``signoff run --release`` and ``make views``, with
 the parent trial and the manifest. Its 1,000 MHz runs had not ended when the
 record was written.
+Rows 024a and 024b are the new layout with the three port faults mended
+(``25c0bb6``, with the further bench case of ``473737c``), built from
+synthesis with an empty ``build/`` and judged in both grades by one ``make
+signoff SIGNOFF_RECORD=--record`` in the working build.
