@@ -10,21 +10,20 @@ Ogee-WPE integration notes
 1. Block
 ========
 
-``ogee_wpe`` is delivered as a hardened block of release 1.3.1 (commit
-``8ffaf31``, runs 022 and 023), whose layout is release 1.3's (commit
-``938885e``, runs 020 and 021) byte for byte, in two speed grades of one layout: 850 MHz, the
-specification's grade, and 1,000 MHz. Both grades run the same function cycle
+``ogee_wpe`` is delivered as a hardened block of release 1.3.2 (commit
+``e6f9cb6``, runs 024 and 025), in two speed grades of one layout: 850 MHz,
+the specification's grade, and 1,000 MHz. Both grades run the same function cycle
 for cycle and differ only in the clock period and the port budgets that the
 top must keep. The die is 284.256 x 226.800 um, with the core 279.936 x
 222.480 um inside a 2.16 um margin. Signals use M1 to M7 and every third M7
 track is left free over the whole block. M8 and M9 carry the supplies, and
-the supply pins ``VDD`` and ``VSS`` are straps on M9. The block holds 72,762
-standard cells of RVT and LVT flavours (sign-off's count of run 020), 870 of
-them spare cells in 58 islands, and 22 SRAM macros.
+the supply pins ``VDD`` and ``VSS`` are straps on M9. The block holds 73,922
+standard cells of RVT and LVT flavours (sign-off's count of run 024), 855 of
+them spare cells in 57 islands, and 22 SRAM macros.
 
-Release 1.3 is a new implementation in every layer. ECO 1's DONE_MASK is part
-of its RTL, so the register interface is release 1.2's and the ID is
-unchanged. The revisions are in the table.
+Release 1.3.2 is a new layout of release 1.3's design with three faults at
+the ports mended; the register map and the ID are release 1.3's. The
+revisions are in the table.
 
 =======  ==========  ==========================================================
 Release  ID          Change seen at the ports and registers
@@ -34,9 +33,14 @@ Release  ID          Change seen at the ports and registers
 1.2      0x57504502  ECO 1: ``CTRL[2]`` DONE_MASK keeps DONE out of ``ahb_irq``
 1.3      0x57504502  none; a 1,000 MHz grade beside the 850 MHz one
 1.3.1    0x57504502  none; release 1.3's layout with a new abstract and manifest
+1.3.2    0x57504502  DONE and the end of BUSY wait until the job record has left
+                     on ``res_*``; STRIP_CYCLES and JOB_CYCLES keep the last
+                     completed counts across a core reset; neighbours above
+                     only from the same quadrant and reference
+                     (``doc/interface.rst``, section 4; specification section 2)
 =======  ==========  ==========================================================
 
-Release 1.3 drops into release 1.2's footprint. The floorplan stage places
+Releases 1.3 and 1.3.2 drop into release 1.2's footprint. The floorplan stage places
 every signal pin from ``flow/pin_positions.cfg``, a table generated from
 release 1.2's final DEF, and ``scripts/pin_shift.py`` on the abstracts of
 release 1.2 and 1.3 gives 0 um of shift on every edge, with the same pin
@@ -91,7 +95,7 @@ because a model written with several corners loaded takes the slow
 clock-to-output at the fast corner and hides hold misses at the top. The
 models are written without a driving cell on the input ports, since that
 cell's delay would count into every arc. Their clock arcs include the block's
-own tree (mean insertion 327 ps at SS, run 020; 338 ps at release 1.2).
+own tree (mean insertion 321 ps at SS, run 024; 327 ps at release 1.3).
 
 The written constraints stand alone: ``scripts/check_sdc_view.py`` holds each
 one to its mode's clocks, with the periods read from the project's own
@@ -102,7 +106,7 @@ clock pins, the one nearest the mean clock arrival at the registers.
 
 ``make views`` also reads the abstract and each model back in a parent netlist
 that holds one instance of ``ogee_wpe`` (``flow/parent.tcl``), timed on its
-grade's functional constraints. In run 023 the abstract's 467 signal pins
+grade's functional constraints. In run 025 the abstract's 467 signal pins
 and each model's pins agreed (section 5).
 
 ``make views`` also writes ``build/views/manifest.txt``, which gives each
@@ -110,33 +114,34 @@ view's size, SHA-256 and the step that wrote it, with the final database and
 the commit that the views come from. ``tools/README.rst`` (section 5) gives the
 tool and version of each step. ``scripts/view_manifest.py check MANIFEST
 FOLDER`` holds a set of received views to a manifest and fails on any changed
-byte. The table gives the manifest of release 1.3.1 from run 023, written from
-commit ``8ffaf31`` and the final database ``cdd04bf097fd...``; the whole
-manifest, with full checksums, is ``runs/023_views_manifest.txt``.
+byte. The table gives the manifest of release 1.3.2 from run 025, written from
+commit ``e6f9cb6`` and the final database ``ab8594f34b44...``; the whole
+manifest, with full checksums, is ``runs/025_views_manifest.txt``.
 
 ==========================  ===========  ===================  =================
 View                              Bytes  SHA-256              Written by
 ==========================  ===========  ===================  =================
-``ogee_wpe.gds``            192,488,678  ``0515df26fc5a...``  GDS merge
+``ogee_wpe.gds``            190,879,752  ``fc83cd7c2030...``  GDS merge
 ``ogee_wpe.lef``                171,392  ``bd21ddf5f756...``  abstract
-``ogee_wpe.spef``           160,358,513  ``ba90299b03bd...``  extraction
-``ogee_wpe.v``               48,848,811  ``045f9236257a...``  layout database
-``ogee_wpe_1ghz_FF.lib``      1,230,693  ``6005de5afc14...``  timing model
-``ogee_wpe_1ghz_SS.lib``      1,249,466  ``387b55d2b2fe...``  timing model
-``ogee_wpe_1ghz_TT.lib``      1,244,705  ``22b25aabf712...``  timing model
-``ogee_wpe_1ghz_func.sdc``      222,533  ``105f979d7bdb...``  layout database
-``ogee_wpe_FF.lib``           1,230,688  ``08ac6eac4c5a...``  timing model
-``ogee_wpe_SS.lib``           1,249,461  ``cf0562c9c695...``  timing model
-``ogee_wpe_TT.lib``           1,244,700  ``e7249b23a01d...``  timing model
-``ogee_wpe_func.sdc``           222,533  ``898fa5555b2e...``  layout database
-``ogee_wpe_shift.sdc``          222,961  ``638bc3970f9d...``  layout database
+``ogee_wpe.spef``           158,344,393  ``d8135c46df85...``  extraction
+``ogee_wpe.v``               48,967,183  ``7d6f4c456ace...``  layout database
+``ogee_wpe_1ghz_FF.lib``      1,183,965  ``8c278c10b932...``  timing model
+``ogee_wpe_1ghz_SS.lib``      1,194,654  ``584b1d61258e...``  timing model
+``ogee_wpe_1ghz_TT.lib``      1,188,466  ``b1169160d8e8...``  timing model
+``ogee_wpe_1ghz_func.sdc``      214,877  ``23483e244a4c...``  layout database
+``ogee_wpe_FF.lib``           1,183,960  ``0e9a4c007a76...``  timing model
+``ogee_wpe_SS.lib``           1,194,649  ``ea6ba7158074...``  timing model
+``ogee_wpe_TT.lib``           1,188,461  ``769a11b8ded4...``  timing model
+``ogee_wpe_func.sdc``           214,877  ``3db13c96fde2...``  layout database
+``ogee_wpe_shift.sdc``          215,291  ``90cf5ac6d6da...``  layout database
 ``pin_order.cfg``                   780  ``1794be99c912...``  repository copy
 ``setup_tech.py``                 8,798  ``6e1b1c796d6f...``  repository copy
 ==========================  ===========  ===================  =================
 
-A second build (run 022's working build) gave every view byte for byte but
-the SPEF, whose header carries the time of its extraction. Its 160 MB differ
-in that line alone.
+The abstract is byte for byte release 1.3.1's (``bd21ddf5f756...``): the
+die, the pins and the reserved tracks are unchanged. At release 1.3.1 a
+second build gave every view byte for byte but the SPEF, whose header carries
+the time of its extraction.
 
 3. Pins and edges
 =================
@@ -160,15 +165,15 @@ east        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``         M4
 ``clk_core`` (850 MHz, or 1,000 MHz in the faster grade) and ``clk_ahb``
 (400 MHz) are asynchronous and must be kept in separate clock groups at the
 top. The clock targets of each grade are in the table, as sign-off measures
-them at SS in run 020 (specification section 11).
+them at SS in run 024 (specification section 11).
 
 ==============================  =========  =========  =========  =========
-Figure                          Target     Run 020    Target     Run 020
+Figure                          Target     Run 024    Target     Run 024
                                 850 MHz    850 MHz    1,000 MHz  1,000 MHz
 ==============================  =========  =========  =========  =========
-Register arrival spread         60 ps      40.9 ps     50 ps      40.9 ps
-Mean insertion delay            400 ps     326.8 ps    400 ps     326.8 ps
-Port-register skew (sign-off)   58.8 ps    12.7 ps     50.0 ps    12.7 ps
+Register arrival spread         60 ps      38.5 ps    50 ps      38.5 ps
+Mean insertion delay            400 ps     321.2 ps   400 ps     321.2 ps
+Port-register skew (sign-off)   58.8 ps    13.4 ps    50.0 ps    13.4 ps
 ==============================  =========  =========  =========  =========
 
 The trees are those of one layout, so both grades see the same arrivals; no
@@ -208,7 +213,7 @@ the same share of the core period outside the block as at 850 MHz: 45% on the
 cache ports and 40% on the result stream. The top must keep each input's
 minimum outside delay at 0 ps or more from that same arrival. It is the hold
 budget of every input: the block has no margin of its own beyond the slack in
-the table. The table gives sign-off's slack of run 022, the worst over each
+the table. The table gives sign-off's slack of run 024, the worst over each
 interface's inputs and outputs, at SS for setup and FF for hold, as ``make
 budgets`` prints it. The budget of each row is read from that grade's own
 constraints, and the scan row is shift mode at 100 MHz, which both grades
@@ -218,20 +223,20 @@ share.
 Interface and grade      Edge   Budget    Setup at SS,          Hold at FF,
                                           in / out (ps)         in / out (ps)
 =======================  =====  ========  ====================  ==================
-reference cache, 850     north  530 ps    +257.2 / +315.3       +15.6 / +76.1
-result stream, 850       south  470 ps    +169.5 / +424.5       +97.5 / +58.4
-AHB-Lite, 850            west   1,250 ps  +651.2 / +947.2       +29.2 / +71.6
-scan, 850                east   3,000 ps  +6,501.0 / +6,404.6   +46.0 / +125.8
-reference cache, 1,000   north  450 ps    +161.2 / +219.3       +15.6 / +76.1
-result stream, 1,000     south  400 ps    +63.5 / +318.5        +97.5 / +58.4
-AHB-Lite, 1,000          west   1,250 ps  +651.2 / +947.2       +29.2 / +71.6
-scan, 1,000              east   3,000 ps  +6,501.0 / +6,404.6   +46.0 / +125.8
+reference cache, 850     north  530 ps    +241.8 / +282.5       +18.1 / +95.7
+result stream, 850       south  470 ps    +225.7 / +397.9       +49.9 / +54.6
+AHB-Lite, 850            west   1,250 ps  +642.8 / +957.3       +16.1 / +70.8
+scan, 850                east   3,000 ps  +6,558.8 / +6,390.0   +31.3 / +89.2
+reference cache, 1,000   north  450 ps    +148.4 / +186.5       +18.1 / +95.7
+result stream, 1,000     south  400 ps    +119.7 / +291.9       +49.9 / +54.6
+AHB-Lite, 1,000          west   1,250 ps  +642.8 / +957.3       +16.1 / +70.8
+scan, 1,000              east   3,000 ps  +6,558.8 / +6,390.0   +31.3 / +89.2
 =======================  =====  ========  ====================  ==================
 
 Hold is the same in both grades, since the layout and the hold budgets are
 one.
 
-The table below gives the boundary as the parent read-back of run 021 sees
+The table below gives the boundary as the parent read-back of run 025 sees
 it: each corner's model in a parent netlist, on its grade's functional
 constraints without derates, with ideal clocks at the block's clock pins.
 These figures count from the block's pins rather than from its mean register
@@ -244,22 +249,22 @@ The slack is in ps, the worst over each interface.
 ======================  =========  ========  ========  ========  =======  =======  =======
 Interface and grade     Direction  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ======================  =========  ========  ========  ========  =======  =======  =======
-reference cache, 850    input      +335.1    +422.9    +465.6    +119.4   +86.7    +69.5
-reference cache, 850    output     +389.3    +471.0    +518.9    +192.5   +131.9   +96.2
-result stream, 850      input      +223.0    +377.3    +459.5    +262.1   +170.6   +123.1
-result stream, 850      output     +496.4    +560.9    +600.7    +147.3   +103.8   +77.9
-AHB-Lite, 850           input      +676.1    +856.8    +956.3    +79.2    +49.5    +33.9
-AHB-Lite, 850           output     +965.7    +1,050.4  +1,098.9  +171.8   +111.4   +77.2
-scan, 850               input      +1,307.3  +1,430.0  +1,498.0  +310.0   +223.2   +168.0
-scan, 850               output     +1,186.6  +1,357.7  +1,452.1  +493.1   +343.0   +251.5
-reference cache, 1,000  input      +239.1    +326.9    +369.6    +119.4   +86.7    +69.5
-reference cache, 1,000  output     +293.3    +375.0    +422.9    +192.5   +131.9   +96.2
-result stream, 1,000    input      +117.0    +271.3    +353.5    +262.1   +170.6   +123.1
-result stream, 1,000    output     +390.4    +454.9    +494.7    +147.3   +103.8   +77.9
-AHB-Lite, 1,000         input      +676.1    +856.8    +956.3    +79.2    +49.5    +33.9
-AHB-Lite, 1,000         output     +965.7    +1,050.4  +1,098.9  +171.8   +111.4   +77.2
-scan, 1,000             input      +1,307.3  +1,430.0  +1,498.0  +310.0   +223.2   +168.0
-scan, 1,000             output     +1,186.6  +1,357.7  +1,452.1  +493.1   +343.0   +251.5
+reference cache, 850    input      +318.2    +417.0    +467.3    +158.7   +105.0   +74.9
+reference cache, 850    output     +371.2    +455.0    +498.2    +229.6   +157.9   +117.6
+result stream, 850      input      +287.6    +406.6    +468.9    +204.7   +143.4   +110.7
+result stream, 850      output     +484.5    +557.5    +600.7    +161.0   +106.3   +74.2
+AHB-Lite, 850           input      +673.6    +847.2    +943.0    +54.5    +34.1    +21.6
+AHB-Lite, 850           output     +976.2    +1,058.0  +1,103.0  +177.5   +114.6   +79.3
+scan, 850               input      +1,368.8  +1,477.7  +1,539.6  +252.8   +179.8   +134.5
+scan, 850               output     +1,173.8  +1,351.7  +1,449.4  +506.9   +351.1   +258.5
+reference cache, 1,000  input      +222.2    +321.0    +371.3    +158.7   +105.0   +74.9
+reference cache, 1,000  output     +275.2    +359.0    +402.2    +229.6   +157.9   +117.6
+result stream, 1,000    input      +181.6    +300.6    +362.9    +204.7   +143.4   +110.7
+result stream, 1,000    output     +378.5    +451.5    +494.7    +161.0   +106.3   +74.2
+AHB-Lite, 1,000         input      +673.6    +847.2    +943.0    +54.5    +34.1    +21.6
+AHB-Lite, 1,000         output     +976.2    +1,058.0  +1,103.0  +177.5   +114.6   +79.3
+scan, 1,000             input      +1,368.8  +1,477.7  +1,539.6  +252.8   +179.8   +134.5
+scan, 1,000             output     +1,173.8  +1,351.7  +1,449.4  +506.9   +351.1   +258.5
 ======================  =========  ========  ========  ========  =======  =======  =======
 
 No parent design has yet timed the block in place or balanced its own tree
@@ -269,7 +274,7 @@ to the block's insertion delay.
 =========================
 
 Every third M7 track is left free of the block's metal over the whole die,
-1,481 tracks in all in releases 1.1 to 1.3 (1,497 at release 1.0), for the
+1,481 tracks in all in releases 1.1 to 1.3.2 (1,497 at release 1.0), for the
 chip's video buses. M8 and M9 are the block's supply straps and are not
 available to the top.
 
@@ -281,11 +286,11 @@ carry the layer's least width as design-rule width, because the block's
 metal beside every opening is of that width, and the writer stops if the
 routed DEF has wider metal there. ``scripts/check_reserved_tracks.py --lef``
 holds the abstract to M7's spacing table. Release 1.3's abstract had wide M7
-strips and covered pins; its layout is unchanged, and only the abstract of
-release 1.3.1 routes clean.
+strips and covered pins; the abstracts of releases 1.3.1 and 1.3.2, which are
+one file, route clean.
 
-A parent trial of release 1.3.1's abstract (``make parent-route``, run 022 and
-run 023) routed one bus net on each reserved track from beyond the north
+A parent trial of the abstract (``make parent-route``, runs 022, 023 and
+025) routed one bus net on each reserved track from beyond the north
 edge to beyond the south edge, and one net from each of the 467 signal pins
 to a parent pin on the same edge, on M2 to M7. Every net routed with no open
 and no router violation, no wire came nearer an obstruction than the spacing
@@ -308,17 +313,17 @@ are the specification's at 850 MHz (3 mW for each 256x64, 5 mW for each
 the 3% per rail that the specification allows the whole chain, and the
 remainder left to the top's grid and package.
 
-==========================  ====================  ================  ================
-Figure                      Release 1.2, run 017  1.3 at 850 MHz    1.3 at 1,000 MHz
-==========================  ====================  ================  ================
-Workload power at TT        154.1 mW              154.15 mW         180.89 mW
+==========================  ====================  ================  ==================
+Figure                      Release 1.2, run 017  1.3.2 at 850 MHz  1.3.2 at 1,000 MHz
+==========================  ====================  ================  ==================
+Workload power at TT        154.1 mW              154.27 mW         181.03 mW
 Drop on VDD                 1.16%                 1.16%             1.36%
 Drop on VSS                 1.64%                 1.63%             1.91%
 Remainder for the top, VDD  1.84%                 1.84%             1.64%
 Remainder for the top, VSS  1.36%                 1.37%             1.09%
-==========================  ====================  ================  ================
+==========================  ====================  ================  ==================
 
-The 1.3 figures are sign-off's of run 020.
+The 1.3.2 figures are sign-off's of run 024.
 
 At 850 MHz the block keeps release 1.2's share. At 1,000 MHz its share grows,
 so the 1,000 MHz grade drops into release 1.2's footprint and pins but not
