@@ -41,8 +41,54 @@ stage in 21 minutes. Its final DEF (SHA-256 ``e38b55cf24b4...``) and GDS
 2. Verdicts
 ===========
 
-The sign-off runs had not ended when this record was first written; their
-verdicts follow in a later commit.
+``make signoff GRADES=ogee_wpe`` judged the 850 MHz grade, and the release
+run judged the 1,000 MHz grade; both passed, with the lock and record checks:
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 87 s
+            (cells: 54003 cells (at most 78000), buffers and ties aside; 52000 planned)
+    PASS  mutants      2 of 2 items passed, 5557 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ogee_wpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/ogee_wpe_1ghz.toml --release -j 5 --out build/signoff/full_1ghz
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  mutants      2 of 2 items passed, 5535 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ogee_wpe_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check compared the clone with the copy of the locked files beside
+it. The record check held 16 figures of each grade to run 024's record. At
+1,000 MHz the release counted the twelve runs of the bench alone and they
+caught 26 of 30 mutants. The project's own checks of ``make signoff`` passed
+on the clone as in run 024 (no SLVT cell, reserved tracks, the targets of
+the 850 MHz grade; those of the 1,000 MHz grade were checked in run 024
+alone, 57 whole spare islands within 22.9 um of every register,
+the scan shift and its gate fault, the four-state run, and the flow's timing
+within 0.7 ps of sign-off's on the 40 worst register ends, with every output
+port read no better in the flow). The mutant check took 93 minutes in each
+run, with three sign-off runs side by side.
+
+The 850 MHz release run failed on the mutant bar alone, as section 2 of run
+024 foresaw: at a release the twelve runs of the bench count without the
+further bench case, and they miss mutant 16 at 1.176 ns:
+
+::
+
+    signoff run signoff/ogee_wpe.toml --release -j 4 --out build/signoff/release
+    FAIL  mutants      1 of 2 items passed, 6825 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+            note: survivor 16 (all): rtl/wpe_vector_store.sv:112: u_search.u_vectors.held_quadrant[1] inverted (Yosys's $dff, pin Q, bit 1 of 2)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL ogee_wpe (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check of that release run passed. The bar can be met at 850 MHz
+only by a bench whose own twelve runs catch that mutant; the twelve runs and
+their cases are locked, and ``tests/cases/above_gaps.scn`` is the case that
+would serve.
 
 3. Views
 ========

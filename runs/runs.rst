@@ -57,6 +57,8 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 023a  8ffaf31  sign-off, 850   +169.5  0       +15.0  0         0       10,970 um2  023_release_1_3_1
 024a  473737c  sign-off, 850   +225.7  0       +15.0  0         0       11,000 um2  024_three_port_faults
 024b  473737c  sign-off, 1G    +61.1   0       +15.0  0         0       11,000 um2  024_three_port_faults
+025a  e6f9cb6  sign-off, 850   +225.7  0       +15.0  0         0       11,000 um2  025_release_1_3_2
+025b  e6f9cb6  sign-off, 1G    +61.1   0       +15.0  0         0       11,000 um2  025_release_1_3_2
 ====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
@@ -126,3 +128,7 @@ Rows 024a and 024b are the new layout with the three port faults mended
 (``25c0bb6``, with the further bench case of ``473737c``), built from
 synthesis with an empty ``build/`` and judged in both grades by one ``make
 signoff SIGNOFF_RECORD=--record`` in the working build.
+Rows 025a and 025b are release 1.3.2: a clean checkout of ``e6f9cb6`` beside
+a copy of the locked files, ``make signoff GRADES=ogee_wpe`` without the
+record option, ``signoff run --release`` for each grade (the 850 MHz one failed on the
+mutant bar alone) and ``make views``; its layout is byte for byte run 024's.
