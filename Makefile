@@ -784,15 +784,16 @@ FORMAL_TIMEOUT  := timeout 1260
 FORMAL_VARIANTS := design fit_mutant fit_broken plan_mutant plan_broken
 FORMAL_SOURCES  := $(wildcard tb/formal/*.sv) tb/formal/formal_copy.py
 FORMAL_RUNS     := fit_written.prove fit_written.mutant fit_written.cover fit_written.broken \
-                   plan_ready.prove plan_ready.mutant plan_ready.cover plan_ready.broken
+                   plan_ready.prove plan_ready.mutant plan_ready.cover plan_ready.broken plan_ready.bare
 
 # Expected result of each run: status, then a line its log must hold
 formal_expect.prove  := PASS|successful proof by k-induction
 formal_expect.mutant := PASS|successful proof by k-induction
 formal_expect.cover  := PASS|reached cover statement
 formal_expect.broken := FAIL|failed assertion .*(record_lane_written|last_reads_apart)
+formal_expect.bare   := FAIL|failed assertion .*plan_b_end_apart
 
-# The lost reset's runs alone: the plan-ready proof is still undecided
+# The lost reset's runs alone
 FORMAL_FIT_RUNS := $(filter fit_written.%,$(FORMAL_RUNS))
 
 .PHONY: formal formal-runs formal-fit

@@ -418,7 +418,8 @@ its severity, the rule now in the flow and the run or test that covers it.
        plan-ready invariant on the search core with the SRAM data free, each
        with a reach run and a broken copy. An undecided proof is no proof.
      - ``make formal-fit`` (proved, depth 3; record reached at step 2,573);
-       ``make formal`` (plan-ready undecided, listed in ``tb/README.rst``)
+       ``make formal`` (plan-ready proved, depth 24, run 026; plan B end
+       reached at step 24; ``tb/README.rst`` section 3)
    * - RH-5
      - A manifest that records each view's tool and version, repeated in the
        integration notes, would name the layout tool outside ``tools/``.

@@ -1,0 +1,91 @@
+..
+   ==========================================================================
+   026_proofs_and_drc.rst : plan-ready proof and further DRC draws
+   ==========================================================================
+
+##############################################
+Run 026: plan-ready proof and further DRC draws
+##############################################
+
+Run 026 works on release 1.3.2 (``e6f9cb6``) in its working build, whose
+final DEF and GDS are those of runs 024 and 025 (GDS ``fc83cd7c2030...``).
+No RTL line, constraint or layout stage changed, so no layout was rebuilt and
+no sign-off was run again. Two things were done: the property checker was
+brought to decide the plan-ready proof, and further DRC draws were run on the
+release GDS.
+
+1. Proofs
+=========
+
+``make formal FORMAL_JOBS=3`` ran every proof of ``tb/formal`` on copies of
+release 1.3.2's RTL, beside three DRC draws, and passed (14 min 35 s):
+
+====================  ===============================================  ===========
+Run                   Result                                           Time
+====================  ===============================================  ===========
+fit_written.prove     successful proof by k-induction                  3 s
+fit_written.mutant    successful proof by k-induction                  2 s
+fit_written.cover     reached ``record_leaves`` at step 2,573          14 min 30 s
+fit_written.broken    failed ``record_lane_written`` at step 1         2 s
+plan_ready.prove      successful proof by k-induction, depth 24        1 min 38 s
+plan_ready.mutant     successful proof by k-induction, depth 24        1 min 30 s
+plan_ready.cover      reached ``plan_b_ends`` at step 24               18 s
+plan_ready.broken     failed ``last_reads_apart`` at step 11           12 s
+plan_ready.bare       failed ``plan_b_end_apart`` at step 20           11 s
+====================  ===============================================  ===========
+
+What changed against run 022, where the plan-ready proof was undecided:
+
+* The small arrays of the search core (read tags, plans, neighbour vectors,
+  the difference stage's tags) are mapped to registers before the proof.
+  With them kept as arrays, the reach run of run 022 stopped at step 24 on
+  its 20-minute limit; mapped, it reaches plan B's end at step 24 in 18 s.
+* New lemmas on the reads in flight (``tb/formal/plan_ready.sv``): each read
+  carries the parity of the step that sent it and every read of an earlier
+  step is dead (gives no result), the reads of the present step stand no
+  further than the step's age and follow one another by candidate, every
+  read is dead between blocks and while a step waits for its plan, plan L is
+  asked for and made within the first seven cycles of a step, and the
+  candidate lists and ready plans are well formed. Trials on a model with
+  more registers cut showed, before these lemmas, induction steps that start
+  from states no reset reaches: a read of a finished block giving a result
+  in the next block, and a last live candidate that is not the highest of
+  its list. With them the induction closes at depth 24 on the model that the
+  proof uses, where only the difference tree's output is cut.
+* A new run, ``plan_ready.bare``, keeps the property alone on the broken copy
+  (candidates of four reads) with free inputs, and fails on the property
+  itself at step 20. ``plan_ready.broken`` still fails on a spacing lemma
+  first.
+* The reach run of the fit writes its trace with the simulator from the
+  witness: the solver's own writing of the 2,573-step trace ran past the
+  20-minute limit in a first try of this run, loaded by the DRC draws (cover
+  reached after 12 min 46 s, trace unfinished at 20 min).
+
+The plan-ready mutant inverts ``result_candidate != last_live`` in a term
+that the plan-ready condition reads only in the cycle where plan B ends. The
+proof shows that plan B never ends in the cycle of a better result while
+searching, so the term is false in both forms wherever it is read, and the
+mutant's ports equal the design's in every cycle. The sign-off mutant check
+runs the bench alone and still counts it as a survivor, as it does the lost
+reset of the fit.
+
+2. DRC draws
+============
+
+``make drc-draw SEED=N`` ran the sign-off command's DRC check on further
+windows of the release GDS, three draws side by side at four threads each,
+and wrote one record each to ``runs/drc/``:
+
+=====  =======  =======  ========  =====  ==============================
+Draw   Verdict  Windows  New       Time   Peak memory (largest process)
+=====  =======  =======  ========  =====  ==============================
+45     passed   134      66        46 min 4.7 GB
+46     passed   134      40        44 min 4.7 GB
+47     passed   134      33        47 min 4.8 GB
+=====  =======  =======  ========  =====  ==============================
+
+``make drc-coverage`` then counted 273 of the die's 667 windows: 221 of the
+397 over standard cells and 52 of the 270 over macros, no marker beyond the
+stock rules. The sign-off command draws windows over standard cells far more
+often than windows over macros (117 and 17 in its own draw), so each further
+draw adds fewer new windows, and most of them over standard cells.
