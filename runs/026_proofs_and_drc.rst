@@ -10,9 +10,9 @@ Run 026: plan-ready proof and further DRC draws
 Run 026 works on release 1.3.2 (``e6f9cb6``) in its working build, whose
 final DEF and GDS are those of runs 024 and 025 (GDS ``fc83cd7c2030...``).
 No RTL line, constraint or layout stage changed, so no layout was rebuilt and
-no sign-off was run again. Two things were done: the property checker was
-brought to decide the plan-ready proof, and further DRC draws were run on the
-release GDS.
+no sign-off was run again. The property checker was brought to decide the
+plan-ready proof, further DRC draws were run on the release GDS, and the
+project's equivalence run was read against sign-off's RTL comparison.
 
 1. Proofs
 =========
@@ -89,3 +89,19 @@ Draw   Verdict  Windows  New       Time   Peak memory (largest process)
 stock rules. The sign-off command draws windows over standard cells far more
 often than windows over macros (117 and 17 in its own draw), so each further
 draw adds fewer new windows, and most of them over standard cells.
+
+3. Equivalence
+==============
+
+Sign-off's RTL comparison of run 024 proves all but 698 of its 44,233 compare
+points and leaves those (sums of the fill's weighting lanes among them) to
+64 random runs of 20,000 cycles. ``make equiv`` ran again in this build and
+passed in 84 s. The synthesized netlist against the RTL, as synthesis writes
+it out for the comparison: equivalent, 2,833 compare points, the certificate
+accepted by the tool's checker, registers not paired one to one, the RTL's
+power-up state free, 22 macros compared at their pins, 39 s. The placed
+netlist (scan outputs taken off both sides): equivalent, 2,825 compare
+points, scan enable held at 0, the 8,219 tap cells left out, 42 s. Sign-off's
+comparison of the final netlist with the synthesized one in run 024 proves
+13,808 of 13,808 registers' next states, 132 of 132 outputs and 2,594 of
+2,594 macro inputs, so the two proofs together reach the final netlist.
