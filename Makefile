@@ -355,7 +355,8 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$
                 $(VIEWS)/$(DESIGN_NAME).spef $(foreach model,$(VIEW_MODELS),$(VIEWS)/$(model).lib) \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) \
                 $(VIEWS)/setup_tech.py $(VIEWS)/pin_order.cfg
-VIEW_CHECKS  := $(foreach model,$(VIEW_MODELS),$(VIEWS)/parent/$(model).tsv)
+VIEW_CHECKS  := $(foreach model,$(VIEW_MODELS),$(VIEWS)/parent/$(model).tsv) \
+                $(foreach grade,$(VIEW_GRADES),$(VIEWS)/corners_$(grade).txt)
 VIEW_TECH_LEF := $(BUILD)/tech/lef/asap7_tech.lef
 # Parent route over the abstract: margin in um (a multiple of 0.192), the
 # router's threads and time limit (s), and the bad cases' track and pin
@@ -374,6 +375,7 @@ view_sdc = $(if $(findstring _1ghz_,$(1)),$(SDC_FUNC),$(SDC_850))
 .PHONY: views
 views: $(VIEW_FILES) $(VIEW_CHECKS) $(PARENT_CHECKS) $(VIEWS)/manifest.txt
 	for model in $(VIEW_MODELS); do echo "$$model"; cat $(VIEWS)/parent/$$model.tsv; done
+	for grade in $(VIEW_GRADES); do echo "$$grade"; cat $(VIEWS)/corners_$$grade.txt; done
 	for case in $(PARENT_CASES); do grep -h '^check_parent_route: [pf]' $(PARENT_ROUTE)/$$case/check.txt; done
 	cat $(VIEWS)/manifest.txt
 
@@ -459,6 +461,14 @@ $(VIEWS)/$(DESIGN_NAME).spef: $(VIEW_SOURCE)/$(DESIGN_NAME).spef
 $(VIEWS)/%.lib: $(VIEW_DB) $(VIEWS)/$(DESIGN_NAME).spef flow/views.tcl $(SDC_ALL)
 	VIEW=lib CORNER=$(lastword $(subst _, ,$*)) VIEW_FILE=$@ FINAL_DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN_NAME).spef \
 	  SDC=$(call view_sdc,$*) $(call run_layout,flow/views.tcl,$(LOGS)/views_lib_$*.log)
+
+# Each grade's fast, typical and slow models must carry their own corner's
+# clock-to-output delays, rising from FF to TT to SS
+CORNER_ORDER := FF TT SS
+$(VIEWS)/corners_%.txt: $(foreach corner,$(CORNER_ORDER),$(VIEWS)/%_$(corner).lib) scripts/check_model_corners.py
+	python3 scripts/check_model_corners.py $(foreach corner,$(CORNER_ORDER),$(VIEWS)/$*_$(corner).lib) > $@.tmp \
+	  || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
 
 # The hand-off constraints must stand alone: no file sourced or named, every
 # port with both delays, each mode's clocks and held ports.  The periods are
@@ -646,6 +656,12 @@ script-test:
 	! python3 scripts/view_manifest.py check tests/cases/manifest_views.txt tests/cases/manifest_views_changed
 	python3 scripts/timing_profile.py tests/cases/profile_paths.txt
 	! python3 scripts/timing_profile.py tests/cases/profile_paths_bad.txt
+	python3 scripts/check_model_corners.py tests/cases/model_corners_ff.lib tests/cases/model_corners_tt.lib \
+	  tests/cases/model_corners_ss.lib
+	! python3 scripts/check_model_corners.py tests/cases/model_corners_ss.lib tests/cases/model_corners_tt.lib \
+	  tests/cases/model_corners_ss.lib
+	! python3 scripts/check_model_corners.py tests/cases/model_corners_ff.lib tests/cases/model_corners_tt.lib \
+	  tests/cases/model_corners_unread.lib
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -92,7 +92,13 @@ View                        Contents
 
 Each timing model is written in a session that holds its own corner alone,
 because a model written with several corners loaded takes the slow
-clock-to-output at the fast corner and hides hold misses at the top. The
+clock-to-output at the fast corner and hides hold misses at the top.
+``make views`` checks each grade's three models with
+``scripts/check_model_corners.py``: every clock-to-output table is in all
+three, and its smallest value rises from FF to TT to SS. On release 1.3.2's
+models (run 026, byte for byte the manifest of run 025) it passed in both
+grades, 560 tables on 140 outputs, smallest values 105 to 390 ps at FF, 142
+to 493 ps at TT and 208 to 685 ps at SS. The
 models are written without a driving cell on the input ports, since that
 cell's delay would count into every arc. Their clock arcs include the block's
 own tree (mean insertion 321 ps at SS, run 024; 327 ps at release 1.3).

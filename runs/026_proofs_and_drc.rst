@@ -105,3 +105,22 @@ points, scan enable held at 0, the 8,219 tap cells left out, 42 s. Sign-off's
 comparison of the final netlist with the synthesized one in run 024 proves
 13,808 of 13,808 registers' next states, 132 of 132 outputs and 2,594 of
 2,594 macro inputs, so the two proofs together reach the final netlist.
+
+4. Timing models by corner
+==========================
+
+A model written in a session that holds several corners can take the slow
+clock-to-output delays into the fast model. ``make views`` writes each model
+in a session of its own corner; it now also runs
+``scripts/check_model_corners.py`` on each grade's FF, TT and SS models: every
+clock-to-output table (``rising_edge`` and ``falling_edge`` arcs, cell rise
+and cell fall) must be in all three, with its smallest value rising from FF
+to TT to SS, and a line the script cannot read fails it. The six models were
+written again in this build with ``make build/views/corners_ogee_wpe.txt
+build/views/corners_ogee_wpe_1ghz.txt``; each is byte for byte the model of
+run 025's manifest (``runs/025_views_manifest.txt``). Both grades passed:
+560 tables on 140 outputs, smallest values 105.48 to 389.61 ps at FF,
+142.36 to 493.24 ps at TT and 208.26 to 684.99 ps at SS (the same in both
+grades, since the constraints do not change the delays). The check fails on
+the SS model given as FF (560 of 560 tables out of order), as
+``tests/cases/model_corners_*.lib`` also show in ``make script-test``.

@@ -1,0 +1,32 @@
+/* Test model for scripts/check_model_corners.py, written by hand: one
+   output with a clock-to-output arc and one input, corner ss with one line that no model holds */
+library(model_corners_ss) {
+  time_unit : "1ps";
+  cell(block) {
+    pin("q") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_sense positive_unate
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+ values("220,225",\
+ "222,228");
+        }
+        cell_fall(template_1) {
+ values("230,235");
+        }
+      }
+    }
+    pin("d") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(template_2) {
+ values("5,6");
+        }
+      }
+    }
+  }
+}
