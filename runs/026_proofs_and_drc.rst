@@ -73,22 +73,31 @@ reset of the fit.
 ============
 
 ``make drc-draw SEED=N`` ran the sign-off command's DRC check on further
-windows of the release GDS, three draws side by side at four threads each,
-and wrote one record each to ``runs/drc/``:
+windows of the release GDS, three draws side by side at four threads each, in
+three rounds, and wrote one record each to ``runs/drc/``. Every draw passed
+with 134 windows and no marker beyond the stock rules:
 
-=====  =======  =======  ========  =====  ==============================
-Draw   Verdict  Windows  New       Time   Peak memory (largest process)
-=====  =======  =======  ========  =====  ==============================
-45     passed   134      66        46 min 4.7 GB
-46     passed   134      40        44 min 4.7 GB
-47     passed   134      33        47 min 4.8 GB
-=====  =======  =======  ========  =====  ==============================
+=====  ========  =====  ==============================
+Draw   New       Time   Peak memory (largest process)
+=====  ========  =====  ==============================
+45     66        46 min 4.7 GB
+46     40        44 min 4.7 GB
+47     33        47 min 4.8 GB
+48     24        49 min 4.7 GB
+49     13        51 min 4.7 GB
+50     22        48 min 4.7 GB
+51     14        46 min 4.7 GB
+52     11        49 min 4.7 GB
+53     9         48 min 4.7 GB
+=====  ========  =====  ==============================
 
-``make drc-coverage`` then counted 273 of the die's 667 windows: 221 of the
-397 over standard cells and 52 of the 270 over macros, no marker beyond the
-stock rules. The sign-off command draws windows over standard cells far more
-often than windows over macros (117 and 17 in its own draw), so each further
-draw adds fewer new windows, and most of them over standard cells.
+``make drc-coverage`` then counted 366 of the die's 667 windows: 263 of the
+397 over standard cells and 103 of the 270 over macros. The sign-off command
+draws windows over standard cells far more often than windows over macros
+(117 and 17 in its own draw), and the same windows again and again: the last
+round added 14, 11 and 9 new windows a draw. The draws stopped there; the
+301 windows never drawn are listed with their places by ``make
+drc-coverage``.
 
 3. Equivalence
 ==============
