@@ -133,3 +133,11 @@ run 025's manifest (``runs/025_views_manifest.txt``). Both grades passed:
 grades, since the constraints do not change the delays). The check fails on
 the SS model given as FF (560 of 560 tables out of order), as
 ``tests/cases/model_corners_*.lib`` also show in ``make script-test``.
+
+5. CI trial
+===========
+
+``.ci/run`` ran on a clean clone of ``abd5649`` with an empty environment
+(``env -i`` with the system's path and a new home folder) and an empty
+``build/``, on the machine alone, and passed in 925 s (``make test``; the
+script tests include the new timing-model cases).
