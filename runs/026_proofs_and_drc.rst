@@ -3,9 +3,9 @@
    026_proofs_and_drc.rst : plan-ready proof and further DRC draws
    ==========================================================================
 
-##############################################
+###############################################
 Run 026: plan-ready proof and further DRC draws
-##############################################
+###############################################
 
 Run 026 works on release 1.3.2 (``e6f9cb6``) in its working build, whose
 final DEF and GDS are those of runs 024 and 025 (GDS ``fc83cd7c2030...``).
@@ -74,30 +74,32 @@ reset of the fit.
 
 ``make drc-draw SEED=N`` ran the sign-off command's DRC check on further
 windows of the release GDS, three draws side by side at four threads each, in
-three rounds, and wrote one record each to ``runs/drc/``. Every draw passed
+rounds, and wrote one record each to ``runs/drc/``. Every draw passed
 with 134 windows and no marker beyond the stock rules:
 
-=====  ========  =====  ==============================
-Draw   New       Time   Peak memory (largest process)
-=====  ========  =====  ==============================
-45     66        46 min 4.7 GB
-46     40        44 min 4.7 GB
-47     33        47 min 4.8 GB
-48     24        49 min 4.7 GB
-49     13        51 min 4.7 GB
-50     22        48 min 4.7 GB
-51     14        46 min 4.7 GB
-52     11        49 min 4.7 GB
-53     9         48 min 4.7 GB
-=====  ========  =====  ==============================
+=====  =====  ======  =============================
+Draw   New    Time    Peak memory, largest process
+=====  =====  ======  =============================
+45     66     46 min  4.7 GB
+46     40     44 min  4.7 GB
+47     33     47 min  4.8 GB
+48     24     49 min  4.7 GB
+49     13     51 min  4.7 GB
+50     22     48 min  4.7 GB
+51     14     46 min  4.7 GB
+52     11     49 min  4.7 GB
+53     9      48 min  4.7 GB
+54     10     39 min  4.6 GB
+55     10     39 min  4.7 GB
+56     12     38 min  4.7 GB
+=====  =====  ======  =============================
 
-``make drc-coverage`` then counted 366 of the die's 667 windows: 263 of the
-397 over standard cells and 103 of the 270 over macros. The sign-off command
+``make drc-coverage`` then counted 398 of the die's 667 windows: 277 of the
+397 over standard cells and 121 of the 270 over macros. The sign-off command
 draws windows over standard cells far more often than windows over macros
-(117 and 17 in its own draw), and the same windows again and again: the last
-round added 14, 11 and 9 new windows a draw. The draws stopped there; the
-301 windows never drawn are listed with their places by ``make
-drc-coverage``.
+(117 and 17 in its own draw), and the same windows again and again: the
+fourth round added 10, 10 and 12 new windows a draw. The 269 windows never
+drawn are listed with their places by ``make drc-coverage``.
 
 3. Equivalence
 ==============
