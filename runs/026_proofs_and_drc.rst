@@ -92,14 +92,18 @@ Draw   New    Time    Peak memory, largest process
 54     10     39 min  4.6 GB
 55     10     39 min  4.7 GB
 56     12     38 min  4.7 GB
+57     8      40 min  4.7 GB
+58     8      42 min  4.7 GB
+59     4      42 min  4.7 GB
 =====  =====  ======  =============================
 
-``make drc-coverage`` then counted 398 of the die's 667 windows: 277 of the
-397 over standard cells and 121 of the 270 over macros. The sign-off command
+``make drc-coverage`` then counted 418 of the die's 667 windows: 288 of the
+397 over standard cells and 130 of the 270 over macros. The sign-off command
 draws windows over standard cells far more often than windows over macros
 (117 and 17 in its own draw), and the same windows again and again: the
-fourth round added 10, 10 and 12 new windows a draw. The 269 windows never
-drawn are listed with their places by ``make drc-coverage``.
+fifth round added 8, 8 and 4 new windows a draw, and the draws stopped
+there. The 249 windows never drawn are listed with their places by ``make
+drc-coverage``.
 
 3. Equivalence
 ==============
