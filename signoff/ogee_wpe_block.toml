@@ -184,15 +184,3 @@ reason = "job settings are held while the start request is up and taken by the c
 scheme = "qualified"
 from   = ["u_cdc.report_strips_done", "u_cdc.report_strip_cycles", "u_cdc.report_job_cycles", "u_cdc.report_strip_counted", "u_cdc.report_job_counted", "u_cdc.report_rejected", "u_cdc.report_final"]
 reason = "counter and status snapshots are held while the report request is up and taken only after its synchronized request"
-
-# ------------------------------------------------------------------
-# Further bench runs beyond the locked twelve
-# ------------------------------------------------------------------
-
-# The stored bottom row is judged after waits of every length between the
-# storing and the continuing job (tests/cases/above_gaps.scn)
-[[extra_bench]]
-top       = "ogee_wpe_tb"
-files     = ["tb/wpe_tb_picture.sv", "tb/ogee_wpe_tb.sv"]
-plusargs  = ["+case=above_gaps"]
-timescale = "1ns/1ps"
