@@ -11,7 +11,7 @@ Ogee-WPE integration notes
 ========
 
 ``ogee_wpe`` is delivered as a hardened block of release 1.3.2 (commit
-``e6f9cb6``, runs 024 and 025), in two speed grades of one layout: 850 MHz,
+``5522f6f``, runs 024, 025 and 027), in two speed grades of one layout: 850 MHz,
 the specification's grade, and 1,000 MHz. Both grades run the same function cycle
 for cycle and differ only in the clock period and the port budgets that the
 top must keep. The die is 284.256 x 226.800 um, with the core 279.936 x
@@ -96,7 +96,7 @@ clock-to-output at the fast corner and hides hold misses at the top.
 ``make views`` checks each grade's three models with
 ``scripts/check_model_corners.py``: every clock-to-output table is in all
 three, and its smallest value rises from FF to TT to SS. On release 1.3.2's
-models (run 026, byte for byte the manifest of run 025) it passed in both
+models (runs 026 and 027) it passed in both
 grades, 560 tables on 140 outputs, smallest values 105 to 390 ps at FF, 142
 to 493 ps at TT and 208 to 685 ps at SS. The
 models are written without a driving cell on the input ports, since that
@@ -120,16 +120,16 @@ view's size, SHA-256 and the step that wrote it, with the final database and
 the commit that the views come from. ``tools/README.rst`` (section 5) gives the
 tool and version of each step. ``scripts/view_manifest.py check MANIFEST
 FOLDER`` holds a set of received views to a manifest and fails on any changed
-byte. The table gives the manifest of release 1.3.2 from run 025, written from
-commit ``e6f9cb6`` and the final database ``ab8594f34b44...``; the whole
-manifest, with full checksums, is ``runs/025_views_manifest.txt``.
+byte. The table gives the manifest of release 1.3.2 from run 027, written from
+commit ``5522f6f`` and the final database ``ab8594f34b44...``; the whole
+manifest, with full checksums, is ``runs/027_views_manifest.txt``.
 
 ==========================  ===========  ===================  =================
 View                              Bytes  SHA-256              Written by
 ==========================  ===========  ===================  =================
 ``ogee_wpe.gds``            190,879,752  ``fc83cd7c2030...``  GDS merge
 ``ogee_wpe.lef``                171,392  ``bd21ddf5f756...``  abstract
-``ogee_wpe.spef``           158,344,393  ``d8135c46df85...``  extraction
+``ogee_wpe.spef``           158,344,393  ``f51f907222fc...``  extraction
 ``ogee_wpe.v``               48,967,183  ``7d6f4c456ace...``  layout database
 ``ogee_wpe_1ghz_FF.lib``      1,183,965  ``8c278c10b932...``  timing model
 ``ogee_wpe_1ghz_SS.lib``      1,194,654  ``584b1d61258e...``  timing model
@@ -295,8 +295,8 @@ holds the abstract to M7's spacing table. Release 1.3's abstract had wide M7
 strips and covered pins; the abstracts of releases 1.3.1 and 1.3.2, which are
 one file, route clean.
 
-A parent trial of the abstract (``make parent-route``, runs 022, 023 and
-025) routed one bus net on each reserved track from beyond the north
+A parent trial of the abstract (``make parent-route``, runs 022, 023,
+025 and 027) routed one bus net on each reserved track from beyond the north
 edge to beyond the south edge, and one net from each of the 467 signal pins
 to a parent pin on the same edge, on M2 to M7. Every net routed with no open
 and no router violation, no wire came nearer an obstruction than the spacing

@@ -13,9 +13,9 @@ the flow's own timing unless the row names sign-off. Area is standard-cell
 area without fill. A record of each run that decided something stands beside
 this table.
 
-====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
+====  =======  ==============  ======  ======  =====  ========  ======  ==========  =======================
 Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell area   Record
-====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
+====  =======  ==============  ======  ======  =====  ========  ======  ==========  =======================
 001a  54a7dbe  synthesis       -219    -46054  --     --        --      9,880 um2   001_first_synthesis
 001b  210c077  synthesis       -381    -58669  --     --        --      9,251 um2   001_first_synthesis
 002   7f9d596  placement       +51.1   0       -8.5   --        --      10,921 um2  002_first_placement
@@ -59,7 +59,9 @@ Run   Commit   Stage reached   WNS     TNS     Hold   Overflow  DRC     Cell are
 024b  473737c  sign-off, 1G    +61.1   0       +15.0  0         0       11,000 um2  024_three_port_faults
 025a  e6f9cb6  sign-off, 850   +225.7  0       +15.0  0         0       11,000 um2  025_release_1_3_2
 025b  e6f9cb6  sign-off, 1G    +61.1   0       +15.0  0         0       11,000 um2  025_release_1_3_2
-====  =======  ==============  ======  ======  =====  ========  ======  ==========  ===================
+027a  5522f6f  sign-off, 850   +225.7  0       +15.0  0         0       11,000 um2  027_release_1_3_2_bench
+027b  5522f6f  sign-off, 1G    +61.1   0       +15.0  0         0       11,000 um2  027_release_1_3_2_bench
+====  =======  ==============  ======  ======  =====  ========  ======  ==========  =======================
 
 Synthesis slack is the synthesis estimate with ideal clocks and fan-out wires,
 before any repair. Rows 005 to 007 are the flow's own timing after routing,
@@ -128,7 +130,12 @@ Rows 024a and 024b are the new layout with the three port faults mended
 (``25c0bb6``, with the further bench case of ``473737c``), built from
 synthesis with an empty ``build/`` and judged in both grades by one ``make
 signoff SIGNOFF_RECORD=--record`` in the working build.
-Rows 025a and 025b are release 1.3.2: a clean checkout of ``e6f9cb6`` beside
-a copy of the locked files, ``make signoff GRADES=ogee_wpe`` without the
+Rows 025a and 025b are release 1.3.2's layout before the locked case
+``context_above`` was extended: a clean checkout of ``e6f9cb6`` beside a copy
+of the locked files, ``make signoff GRADES=ogee_wpe`` without the
 record option, ``signoff run --release`` for each grade (the 850 MHz one failed on the
 mutant bar alone) and ``make views``; its layout is byte for byte run 024's.
+Rows 027a and 027b are release 1.3.2: a clean checkout of ``5522f6f``, with
+the locked case ``context_above`` extended, beside a copy of the locked
+files, ``signoff run --release`` for each grade and ``make views``; its layout
+is byte for byte run 024's.
