@@ -134,3 +134,11 @@ The manifest is ``runs/027_views_manifest.txt``, written from commit
 ``5522f6f`` and the final database ``ab8594f34b44...``. Every view in it is byte for
 byte as in run 025's manifest but the SPEF, which differs from the working
 build's SPEF in its ``*DATE`` line alone.
+
+5. CI trial
+===========
+
+``.ci/run`` on a clean clone of ``abb1275``, which adds this record and the
+documents to ``5522f6f``, with an empty environment and an empty home folder,
+passed in 610 s. Its mutant check at 850 MHz passed with the twelve runs
+alone.
