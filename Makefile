@@ -604,7 +604,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 TEST_JOBS ?= 3
 
 test:
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim function function-1ghz place
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target model-test script-test xprop sram-sim fill-sim faults function function-1ghz place
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check scan-gate-fault equiv early
 
 model-test:
@@ -662,6 +662,13 @@ script-test:
 	  tests/cases/model_corners_ss.lib
 	! python3 scripts/check_model_corners.py tests/cases/model_corners_ff.lib tests/cases/model_corners_tt.lib \
 	  tests/cases/model_corners_unread.lib
+	python3 scripts/faults.py judge tests/cases/fault_runs/faults.tsv --dir tests/cases/fault_runs/caught --period 1.176
+	! python3 scripts/faults.py judge tests/cases/fault_runs/faults.tsv --dir tests/cases/fault_runs/caught --period 1.0
+	! python3 scripts/faults.py judge tests/cases/fault_runs/faults.tsv --dir tests/cases/fault_runs/escaped --period 1.176
+	! python3 scripts/faults.py judge tests/cases/fault_runs/faults.tsv --dir tests/cases/fault_runs/timed_out --period 1.176
+	! python3 scripts/faults.py judge tests/cases/fault_runs/faults.tsv --dir tests/cases/fault_runs/design_failed \
+	  --period 1.176
+	! python3 scripts/faults.py copy tests/cases/faults_moved.tsv cdc_capture_inverted --out $(BUILD)/faults_moved
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -898,6 +905,41 @@ $(LANES_DIR)/%/cases.txt: $(LANES_DIR)/%/obj/bench $(wildcard tests/cases/*.scn 
 	  printf '%-12s %s\n' $$name "$$result" >> $@.part; \
 	done
 	mv $@.part $@
+
+# --------------------------------------------------------------------------
+# One-line faults that the bench must catch
+# --------------------------------------------------------------------------
+# Each fault of tests/cases/faults.tsv is built into a copy of the RTL beside
+# the design itself, and its named case runs on both at each grade's core
+# period: the design must pass and the fault must fail. The case also runs in
+# sign-off's bench (a further bench of both grades).
+FAULTS_DIR    := $(BUILD)/faults
+FAULT_LIST    := tests/cases/faults.tsv
+FAULT_NAMES   := $(shell python3 scripts/faults.py names $(FAULT_LIST))
+FAULT_PERIODS := $(shell python3 -c 'import json; print(" ".join(str(json.load(open(f))["clocks"][0]["period_ns"]) for f in ("design.json", "design_1ghz.json")))')
+FAULT_THREADS ?= 3
+
+.PHONY: faults
+.PRECIOUS: $(FAULTS_DIR)/%/obj/bench $(FAULTS_DIR)/%/files.f
+
+faults: $(FAULTS_DIR)/design/obj/bench $(foreach name,$(FAULT_NAMES),$(FAULTS_DIR)/$(name)/obj/bench) \
+        scripts/faults.py $(FAULT_LIST) $(wildcard tests/cases/*.scn tests/cases/*.exp)
+	python3 scripts/faults.py run $(FAULT_LIST) --dir $(FAULTS_DIR) --limit $(BENCH_LIMIT) \
+	  $(foreach period,$(FAULT_PERIODS),--period $(period)) > $(FAULTS_DIR)/results.txt; \
+	  status=$$?; cat $(FAULTS_DIR)/results.txt; exit $$status
+
+$(FAULTS_DIR)/design/files.f: design.json scripts/faults.py $(FAULT_LIST)
+	python3 scripts/faults.py copy $(FAULT_LIST) --design --out $(@D)
+
+$(FAULTS_DIR)/%/files.f: design.json $(RTL) scripts/faults.py $(FAULT_LIST)
+	python3 scripts/faults.py copy $(FAULT_LIST) $* --out $(@D)
+
+$(FAULTS_DIR)/%/obj/bench: $(FAULTS_DIR)/%/files.f $(RTL) $(BENCH_FILES) $(MACRO_MODELS) tb/icg_model.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(FAULT_THREADS) \
+	  --top-module ogee_wpe_tb --Mdir $(FAULTS_DIR)/$*/obj -o bench -Irtl tb/icg_model.sv $(MACRO_MODELS) \
+	  -f $< $(BENCH_FILES) > $(FAULTS_DIR)/$*/build.log 2>&1 \
+	  || (tail -20 $(FAULTS_DIR)/$*/build.log; exit 1)
 
 # --------------------------------------------------------------------------
 # Synthesis at another moment lane count, for the cell count only

@@ -184,3 +184,15 @@ reason = "job settings are held while the start request is up and taken by the c
 scheme = "qualified"
 from   = ["u_cdc.report_strips_done", "u_cdc.report_strip_cycles", "u_cdc.report_job_cycles", "u_cdc.report_strip_counted", "u_cdc.report_job_counted", "u_cdc.report_rejected", "u_cdc.report_final"]
 reason = "counter and status snapshots are held while the report request is up and taken only after its synchronized request"
+
+# ------------------------------------------------------------------
+# Further bench runs beyond the locked twelve
+# ------------------------------------------------------------------
+
+# STRIP_CYCLES, JOB_CYCLES and STRIPS_DONE read 0 after an AHB reset that
+# follows a completed job (tests/cases/counters_ahb_reset.scn)
+[[extra_bench]]
+top       = "ogee_wpe_tb"
+files     = ["tb/wpe_tb_picture.sv", "tb/ogee_wpe_tb.sv"]
+plusargs  = ["+case=counters_ahb_reset"]
+timescale = "1ns/1ps"
